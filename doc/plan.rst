@@ -1,0 +1,267 @@
+Springbok-DENC implementation plan
+==================================
+
+Springbok-DENC is an eight-lane dictionary encoder. Each lane accepts one 64-bit column value per cycle and returns, in arrival order, a 13-bit code that names the value's place in a dictionary split over eight shards. One hardened partition, ``denc_shard``, is placed eight times as ``u_shard0`` to ``u_shard7``. Partition i holds the front end of lane i and the table of shard i. The top level, ``springbok_denc``, holds the lane ingress and egress registers, the request and reply crossbars, the clear sequencer and the APB register file. The block runs at 1.0 GHz on ASAP7 and uses 32 ``fakeram_256x64`` macros, four in each partition.
+
+The ports, registers and the outcome of every collision are given in the interface specification (doc/interface.rst). This document gives the function, the pipeline and its derived sizes, resets, clocks and modes, the floorplan and the power grid.
+
+Function
+--------
+
+Hash
+~~~~
+
+Every key is multiplied by a fixed 64 x 64 matrix over GF(2). Row r of the matrix selects the key bits that are XORed into hash bit r. Each row has 15 ones, so every hash bit is a 15-input XOR and the matrix is invertible (an even row weight would put the all-ones key in the kernel). The matrix is produced by the reference model (model/denc_model.py) from a fixed seed, which also proves it invertible by computing its inverse. The model writes the matrix into the RTL package ``denc_hash_pkg`` and into tests/cases/hash_matrix.hex.
+
+The hash h is split as follows.
+
+=============== ========= ==========================================
+Field           Bits      Use
+=============== ========= ==========================================
+shard           h[2:0]    owner shard, and so the partition that holds the key's table entry
+set             h[10:3]   set of the shard table
+tag             h[63:11]  53-bit tag stored in the table word
+=============== ========= ==========================================
+
+Because the matrix is invertible, shard, set and tag identify the key, so the table stores only a valid bit and the tag.
+
+Codes
+~~~~~
+
+The code is ``{shard, set, way}``, 13 bits, with the way in bits 1:0 and the shard in bits 12:10. A key is a first occurrence when its shard claims a way for it. An overflowed key returns overflow = 1, first = 0 and code 0. It is not cached and is looked up again at each occurrence.
+
+Among results with overflow = 0 since the last clear or reset:
+
+- a key always receives the same code, and no two keys receive the same code;
+- the shard and set of a code equal those of the key's hash;
+- the ways of a set fill in the order 0, 1, 2, 3, and a way is never freed except by a clear;
+- every key receives first = 1 exactly once, on the result of the request that claimed its way.
+
+A result has overflow = 1 only when its set already holds four other keys.
+
+Lookup path
+~~~~~~~~~~~
+
+A key first searches the local cache of its lane. On a hit the code is known at once. On a miss the key searches the lane's pending-miss table (PMT). If the PMT holds the same hash, the key is merged into that entry. Otherwise a PMT entry is allocated and a request is later sent through the request crossbar to the owner shard. The shard reads the four ways of the set, compares the tags and either returns the existing code, claims the first free way or reports overflow. The reply returns through the reply crossbar and completes every reorder buffer (ROB) entry that waits on that PMT entry. The ROB retires codes in arrival order.
+
+Only the ROB entry that allocated the PMT entry receives the reply's first flag. Merged entries receive first = 0. When two lanes present the same new key, exactly one of them receives first = 1, and which one follows from the order in which the owner shard takes the two requests.
+
+Pipeline
+--------
+
+Edges are counted from the clock edge that accepts a key at the block port (edge 0, where ``key_valid`` and ``key_ready`` are both high). A result is on ``code_valid`` after edge n and is taken by the consumer at edge n + 1, which is the latency that the testbench measures.
+
+Hit path
+~~~~~~~~
+
+===== ================================ ===========================================
+Edge  Register                         Location
+===== ================================ ===========================================
+0     ingress buffer (two entries)     top, west end of the spine
+1     ingress register                 top, at the lane's partition
+2     input register                   partition
+3     hash register                    partition
+4     ROB entry written, cache search  partition
+5     output register                  partition
+6     egress register                  top, east end of the spine
+===== ================================ ===========================================
+
+A hit is taken at edge 7, which meets the bound of 7 cycles.
+
+Miss path
+~~~~~~~~~
+
+===== ======================================================== ==============================
+Edge  Register                                                 Location
+===== ======================================================== ==============================
+4     PMT entry allocated, ROB entry waits                     lane partition
+5     request register                                         lane partition
+6     request crossbar stage 1                                 top, at the lane
+7     request crossbar stage 2 (arbitration and credit)        top, at the shard
+8     request flop (request queue bypassed when empty)         shard partition
+9     SRAM read (address taken by the macros)                  shard partition
+10    result register (compare and free-way select)            shard partition
+11    reply head register, reply crossbar stage 1              shard partition, spine edge
+12    reply crossbar stage 2 (arbitration)                     top, at the lane
+13    reply flop                                               lane partition
+14    ROB fill, cache fill, PMT entry freed                    lane partition
+15    output register                                          lane partition
+16    egress register                                          top
+===== ======================================================== ==============================
+
+A miss without contention is taken at edge 17, which meets the bound of 18 cycles with one cycle to spare.
+
+Partition units
+---------------
+
+=================== ================================================================ ===========================================
+Unit                Contents                                                         Module
+=================== ================================================================ ===========================================
+Input register      valid and 64-bit key                                             ``denc_lane``
+Hash                64 XOR trees of 15 inputs, one stage                             ``denc_hash``
+Local cache         ``CACHE_DEPTH`` entries of valid, 64-bit hash and 2-bit way      ``denc_local_cache``
+PMT                 16 entries of valid, issued and 64-bit hash, with an age matrix  ``denc_pmt``
+ROB                 32 entries of state, code, first, overflow, PMT index, owner     ``denc_rob``
+Request issue       oldest unsent PMT entry, one per cycle                           ``denc_pmt``
+Request queue       6 entries and the request flop                                   ``denc_shard_table``
+Shard table         four ``fakeram_256x64``, one way each, behind ``denc_sram_way``  ``denc_shard_table``
+Insert buffer       one entry of set, way and tag                                    ``denc_shard_table``
+Reply queue         6 entries including the head register                            ``denc_shard_table``
+Reply arbiter copy  round-robin state of the eight destination lanes                 ``denc_reply_arbiter``
+=================== ================================================================ ===========================================
+
+Local cache
+~~~~~~~~~~~
+
+The cache follows the dedicated associative search device of "Speeding up the reuse buffer in parallel pre-execution" (section 4.2). It has a lookup port and a fill port, and each is a full search of every entry. No priority encoder is used, because an entry is written only when every match line of the fill port misses, so a hit is always unique and the code is taken from the matching entry by an AND-OR selection.
+
+The fill port searches the hash of the replied PMT entry. If every match line misses and the reply is not an overflow, the victim entry chosen in the previous cycle is written with the hash and the reply's way. The next victim is chosen from the valid bits as they will be after the current fill: the lowest invalid entry if there is one, otherwise a round-robin pointer that advances on every fill. Back-to-back fills therefore never reuse one entry.
+
+A lookup in the same cycle as a reply also compares its hash with the hash of the replied PMT entry. On a match with a reply that is not an overflow, the lookup takes the reply's code as a hit with first = 0, because that PMT entry is freed at the end of the cycle and must not gain a merged ROB entry. On a match with an overflow reply, the lookup allocates a new PMT entry.
+
+Pending-miss table and request issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PMT entry holds the 64-bit hash, a valid bit and an issued bit. A free entry is chosen in advance from the registered valid bits, so allocation needs no search. An age matrix orders the entries.
+
+Each cycle the issue logic sends the oldest valid entry that is not issued and whose shard was not refused in the previous cycle. The entry is marked issued. A refusal from the request crossbar returns the PMT index and shard of the refused request, clears the issued bit and bars that shard for one cycle, so the lane tries its other shards. A PMT entry is freed by its reply.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The ROB is a circular buffer of 32 entries, written in arrival order at edge 4. An entry is either done (a hit, with its code) or waits on a PMT index. A reply completes every waiting entry with that index in one cycle. The owner flag marks the entry that allocated the PMT entry, and only it takes the reply's first flag. The head entry retires into the output register when it is done, one per cycle.
+
+Lane stop threshold
+~~~~~~~~~~~~~~~~~~~
+
+``lane_ready`` is a register in the partition, copied into a register at the top (``lane_go``) that allows the lane's ingress buffer to release a key. A key released at edge e allocates at edge e + 3. The free counts seen at edge t therefore govern releases from edge t + 3 on, and up to five keys can allocate at edges t + 1 to t + 5 without being seen (in the hash, input and ingress registers, and two releases already decided). ``lane_ready`` is asserted only while at least six PMT entries and at least six ROB entries are free (``LANE_STOP_THRESHOLD`` = 6), so a full PMT or ROB never needs a same-cycle stall across the spine.
+
+Shard table pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+A request from the crossbar enters the request flop directly when the request queue is empty and the flop is free or moving on, and otherwise waits in the queue. The request flop drives the address of the four macros. Each macro holds one way: bit 53 is the valid bit, bits 52:0 the tag, and bits 63:54 are written 0.
+
+The request flop issues its read when all of these hold, each taken from registered state:
+
+- a slot of the reply queue is free for it (requests in the read and compare stages plus entries of the reply queue are fewer than 6);
+- the drain stall below is not active;
+- the table is not being swept.
+
+In the compare cycle the request checks the four read words and the two inserts that may not be written yet, the one in the result register and the one in the insert buffer. A match on set and tag in either counts as a hit on its way, and a way claimed by either is not free. Because ways fill in order, the first free way is the first way that is neither valid nor claimed. If all four are taken, the result is an overflow.
+
+The macros are single-port, so the insert buffer writes its way in a cycle without a read. Whether a cycle reads or writes is decided from registered state, so the compare result never reaches the macro enables in the same cycle. When the insert buffer and the result register both hold an insert, the request flop holds for one cycle, the buffer is written, and the result register's insert moves into the buffer (the drain stall). When the result register holds an insert and the buffer is empty, the insert simply moves into the buffer. No more than two inserts are unwritten during any compare.
+
+Every result enters the reply queue. The reply queue's head register is the first stage of the reply crossbar.
+
+Request crossbar
+~~~~~~~~~~~~~~~~
+
+Stage 1 is one register for each lane. Stage 2 is one register for each shard, and a round-robin arbiter for each shard chooses among the stage 1 requests for that shard. A shard is offered requests only while it has a credit. Each shard has 6 credits, one for each entry of its request queue. A credit is spent when the crossbar grants a request, and returned by the partition (``sreq_credit``) when the request leaves the queue for the request flop.
+
+The arbiter at each shard is fair to refused lanes. When it refuses a lane, that lane joins the shard's waiting set. While the waiting set is not empty, every other lane can be granted at most once more, and only a waiting lane can be granted after that. A waiting lane leaves the set when it is granted, and the set of lanes granted once is cleared when the waiting set is empty. A lane that is refused is therefore served within eight grants of that shard, even though it may not ask in the cycle after its refusal.
+
+A refusal returns to the lane at edge 8 with the request's PMT index and shard.
+
+Reply crossbar
+~~~~~~~~~~~~~~
+
+Every shard presents its reply head (stage 1) with the destination lane. For each destination lane a round-robin arbiter chooses among the heads for that lane, and the winner moves into the lane's stage 2 register at the top. The loser stays at the head of its queue.
+
+The arbiter is copied in every partition and at every destination lane of the top. Each copy sees the same head valid and lane bits of all eight shards (``srsp_head_valid``, ``srsp_head_lane``) and keeps the same round-robin pointers, so a partition knows in the same cycle whether its head won and pops it, while the top moves the winner's data. The pointer of lane d moves to the winner plus one after every grant to lane d, and is 0 after reset. The copies agree only if every core register leaves reset at the same edge, which the reset pipeline guarantees (section Resets).
+
+A lane takes one reply per cycle, and its ROB and PMT entries exist before the request is sent, so every reply is absorbed once it wins. A request enters the SRAM pipeline only with a reply slot reserved, so the pipeline never stalls with read data in flight.
+
+Queue depths
+~~~~~~~~~~~~
+
+The credit loop of the request queue is four cycles: a credit spent at edge 7 is returned by the partition at edge 9 and counted at the top at edge 10, ready for the arbitration that ends at edge 11. Six credits therefore cover one request per cycle with two to spare for queueing. A reply slot is held from the read at edge 9 until the head wins, at edge 12 at the earliest, so six slots cover one reply per cycle and up to three cycles of lost arbitration.
+
+Top-level units
+---------------
+
+================= =================================================================== ======================
+Unit              Contents                                                            Module
+================= =================================================================== ======================
+Lane ingress      two-entry buffer per lane, ``key_ready`` register, ingress register ``denc_ingress``
+Request crossbar  8 x 8, 69 bits, two stages, credits, fair round-robin per shard     ``denc_request_xbar``
+Reply crossbar    8 x 8, 19 bits, stage 2 and the destination arbiter copies          ``denc_reply_xbar``
+Lane egress       one register per lane                                                ``denc_egress``
+Register file     APB, 32 bits                                                         ``denc_apb_regs``
+Event counters    five 32-bit counters and their snapshot                             ``denc_counters``
+Clear sequencer   drain, sweep and the per-lane count of keys in flight               ``denc_clear_ctrl``
+Synchronizers     two-flop synchronizers and reset synchronizers                       ``denc_sync``, ``denc_reset_sync``
+================= =================================================================== ======================
+
+The ``key_ready`` register is asserted when the lane's ingress buffer will hold at most one key after the current edge, ``enable`` is set, and the clear sequencer is idle. The ingress buffer releases a key to the ingress register while the lane's ``lane_go`` register is set.
+
+Clear, enable and reset
+-----------------------
+
+Clear
+~~~~~
+
+A clear is requested by writing 1 to CONTROL.clear. The sequencer takes the request when it is idle. It stops every lane (``key_ready`` falls at the next edge) and waits until every lane's count of keys accepted at the port and not yet returned on ``code_valid`` is zero. Keys accepted before the clear therefore complete against the old dictionary. It then pulses ``clear_start`` to every partition. Each partition writes 0 to all 256 sets of its four macros in 256 cycles and invalidates its local cache and PMT. The sequencer returns to idle when every partition's ``clear_busy`` has fallen, at the earliest four cycles after the pulse. STATUS.busy is set from the write until the sequencer is idle again.
+
+Enable
+~~~~~~
+
+While CONTROL.enable is 0 no key is accepted (``key_ready`` is low), and keys already accepted complete. The register's reset value is 1.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain, since no ASAP7 scan flop has an asynchronous reset and every register uses a synchronous reset. In ``test_mode`` each synchronizer output is replaced by its reset pin.
+
+The core reset leaves the synchronizer, passes one register at the top and one register at the input of each partition (or a second register at the top for the top's own logic), so every core register leaves reset at the same edge. This equality keeps the copies of the reply arbiter in step.
+
+================== ======================== ===========================================================================
+Reset              Minimum length           What it does alone
+================== ======================== ===========================================================================
+``rst_n``          16 ``clk`` cycles        Clears every core register and starts the table sweep. ``key_ready`` is low from the third edge of reset until the sweep ends, about 260 cycles after ``rst_n`` rises. Keys in flight are lost and codes in flight are never returned. The APB port keeps working: counter reads return 0 while the core is in reset, a clear request written then is absorbed (the sweep clears the dictionary anyway), and STATUS.busy reads 1 until the sweep ends.
+``presetn``        4 ``pclk`` cycles        Clears the register file: CONTROL returns to enable = 1, pending clear and counter-clear requests are dropped unless the core has already taken them. ``pready`` is low until the register file leaves reset, so an access that starts in the first cycle after ``presetn`` rises is extended by wait states. The core keeps encoding, and its counters keep counting.
+both together      the longer of the two    As each alone.
+================== ======================== ===========================================================================
+
+A reset shorter than its minimum is not supported. The minimum of ``rst_n`` covers the synchronizer (2 cycles), the reset pipeline (2 cycles) and one full cycle of every core register with margin. Handshakes between the domains are four-phase and are written so that a reset of either side alone completes or abandons a transfer without a hang (interface specification, section Clock-domain crossings).
+
+Clocks and modes
+----------------
+
+========= ========= ========== =========================================
+Mode      ``clk``   ``pclk``   Held
+========= ========= ========== =========================================
+``func``  1.0 ns    10.0 ns    ``scan_en`` = 0, ``test_mode`` = 0
+``shift`` 10.0 ns   10.0 ns    ``scan_en`` = 1, ``test_mode`` = 1
+========= ========= ========== =========================================
+
+``clk`` and ``pclk`` are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV derates on cells and nets. The macros have a typical view only and are derated by 10%, so every figure that includes a macro path is an estimate.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred by synthesis, with SE on ``scan_en``. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers and then through chain (i mod 2) of partition i / 2, and chain 16 holds the ``pclk`` domain.
+
+Port budgets
+------------
+
+Top-level budgets are those of the specification (interface specification, section Top-level ports). Partition budgets follow from the spine. A partition input is registered at the boundary unless noted, and a partition output comes straight from a register.
+
+========================================== ================= ===========================================
+Partition ports                            Budget            Reason
+========================================== ================= ===========================================
+inputs registered at the boundary          600 ps input      top stage register and up to 330 um of spine
+``srsp_head_valid``, ``srsp_head_lane``    600 ps input      the arbiter copy needs 400 ps inside
+outputs                                    750 ps output     register and pin driver in 250 ps
+``rst_n``, ``clear_start``, ``shard_index`` 600 ps input     registered at the boundary (``shard_index`` is a tie)
+========================================== ================= ===========================================
+
+Floorplan
+---------
+
+The top is a rectangle of about 428 by 306 um (1.4:1). The eight partitions stand in two rows of four with channels of at most 12 um, and a horizontal spine of about 60 um between the rows holds the crossbars, the ingress and egress registers, the register file and the repeaters. Partitions 0 to 3 form the lower row from west to east and 4 to 7 the upper row. The upper row is mirrored about the x axis so that every partition's pin edge faces the spine. Above a partition the top routes only vertically on M7, so all east-west traffic runs in the spine. The central cut of the spine carries about 1,100 signals, which sets its height on M4 and M6.
+
+Key pins are on the west edge within the spine's height, code pins on the east edge within the spine's height, APB pins on the north edge, and clock, reset and scan pins on the south edge.
+
+The partition holds about 23,000 cells (about 3,000 um2) and four macros of 16.72 by 42 um (2,810 um2). At 53% starting utilization the core is about 11,000 um2, for example 96 um wide and 118 um tall. All signal pins are on the spine edge, on M5. The four macros stand in one row along the far edge, flush with the core edge, as two facing pairs (way 0 flipped, way 1, way 2 flipped, way 3) with about 12 um between the pins of each pair. The way compare of each pair sits in its channel, and the free-way select and the insert bypass sit just above the macro row. The front end (hash, local cache, PMT and ROB) fills the spine side.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and M8 straps that carry its supply pins, joined to M6 by via stacks that leave M7 free for the top's signals. The macros' M4 supply pins are crossed by M5 straps. The top has M9 straps over the whole die and M8 straps in the spine and channels, joined to the partitions' M8 pins. The static IR-drop limit of 3% per rail is shared out as 1% inside a partition and 2% in the top grid, since the drops of the two levels add. Each macro is assumed to draw 2.0 mW.
