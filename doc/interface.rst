@@ -153,14 +153,13 @@ Collisions and ordering
 =========================================================== ======================================================================================
 Case                                                        Outcome
 =========================================================== ======================================================================================
-one key twice on one lane, the second before the first's   the second merges into the first's PMT entry and returns the same code with first = 0
-reply
+one key twice on one lane before its reply                  the second merges into the first's PMT entry and returns the same code with first = 0
 one key on one lane in the cycle its reply is processed     the lookup takes the reply's code with first = 0 (an overflow reply: a new request)
 one new key on two or more lanes                            exactly one result has first = 1: the request that the owner shard takes first. Which lane wins is free. All results carry the same code.
 two new keys of one set                                     ways are claimed in the order in which the shard takes the requests
 a fifth new key of a full set                               overflow, code 0, first 0. Not cached, looked up again at each occurrence.
 two shards reply to one lane in one cycle                   one wins by round robin, the other waits in its reply queue. Results still retire in order.
-several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane is granted within eight grants of that shard.
+several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane that asks again wins over every lane already granted since its refusal (implementation plan, section Request crossbar).
 a clear while keys are in flight                            keys accepted before ``key_ready`` fell complete against the old dictionary. Keys accepted after the clear see an empty dictionary, so their first results have first = 1 and codes may differ from before.
 a second clear written during a clear                       taken when the first has finished, so the dictionary is cleared again
 a clear written while CONTROL.enable is 0                   performed. ``key_ready`` stays 0 afterwards because of enable.
@@ -176,11 +175,27 @@ Testbench runs and figures
 
 The top-level testbench (tb/springbok_denc_tb.sv) is self-checking. It checks every result against a scoreboard built from the rules of the implementation plan, section Codes, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Each run has a watchdog. The workload run prints these figures.
 
-=============================== ========== =================================================================== =========
-Figure line                     Run        Meaning                                                             Goal
-=============================== ========== =================================================================== =========
-``FIGURE hit_keys_per_cycle``   workload   keys accepted per cycle over a steady window in which every lookup hits at least 8
-``FIGURE miss_keys_per_cycle``  workload   keys accepted per cycle over a steady window of a uniform stream that misses every local cache and hits the tables   at least 4
-``FIGURE hit_latency_cycles``   latency    longest hit latency with no other key in flight                     at most 7
-``FIGURE miss_latency_cycles``  latency    longest miss latency with no other key in flight                    at most 18
-=============================== ========== =================================================================== =========
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 45 15
+
+   * - Figure line
+     - Run
+     - Meaning
+     - Goal
+   * - ``FIGURE hit_keys_per_cycle``
+     - workload
+     - keys accepted per cycle over a steady window in which every lookup hits
+     - at least 8
+   * - ``FIGURE miss_keys_per_cycle``
+     - workload
+     - keys accepted per cycle over a steady window of a uniform stream that misses every local cache and hits the tables
+     - at least 4
+   * - ``FIGURE hit_latency_cycles``
+     - latency
+     - longest hit latency with no other key in flight
+     - at most 7
+   * - ``FIGURE miss_latency_cycles``
+     - latency
+     - longest miss latency with no other key in flight
+     - at most 18

@@ -158,7 +158,7 @@ Request crossbar
 
 Stage 1 is one register for each lane. Stage 2 is one register for each shard, and a round-robin arbiter for each shard chooses among the stage 1 requests for that shard. A shard is offered requests only while it has a credit. Each shard has 6 credits, one for each entry of its request queue. A credit is spent when the crossbar grants a request, and returned by the partition (``sreq_credit``) when the request leaves the queue for the request flop.
 
-The arbiter at each shard is fair to refused lanes. When it refuses a lane, that lane joins the shard's waiting set. While the waiting set is not empty, every other lane can be granted at most once more, and only a waiting lane can be granted after that. A waiting lane leaves the set when it is granted, and the set of lanes granted once is cleared when the waiting set is empty. A lane that is refused is therefore served within eight grants of that shard, even though it may not ask in the cycle after its refusal.
+The arbiter at each shard is fair to refused lanes. When it refuses a lane, that lane joins the shard's waiting set. While the waiting set is not empty, every other lane can be granted at most once more, and a waiting lane that asks always wins over a lane that has had its grant. A waiting lane leaves the set when it is granted, and the set of lanes granted once is cleared when the waiting set is empty. In a cycle in which no eligible lane asks, a lane that has had its grant is still granted, so a credit is never left unused (without this, the uniform miss stream fell from about 4.8 to about 4.1 keys per cycle in a cycle model of the crossbars). A refused lane is therefore granted at the latest at its first request after every other asking lane has been granted once, even though it may not ask in the cycle after its refusal.
 
 A refusal returns to the lane at edge 8 with the request's PMT index and shard.
 
@@ -243,14 +243,14 @@ Port budgets
 
 Top-level budgets are those of the specification (interface specification, section Top-level ports). Partition budgets follow from the spine. A partition input is registered at the boundary unless noted, and a partition output comes straight from a register.
 
-========================================== ================= ===========================================
-Partition ports                            Budget            Reason
-========================================== ================= ===========================================
-inputs registered at the boundary          600 ps input      top stage register and up to 330 um of spine
-``srsp_head_valid``, ``srsp_head_lane``    600 ps input      the arbiter copy needs 400 ps inside
-outputs                                    750 ps output     register and pin driver in 250 ps
-``rst_n``, ``clear_start``, ``shard_index`` 600 ps input     registered at the boundary (``shard_index`` is a tie)
-========================================== ================= ===========================================
+=============================================== ============= ==============================================
+Partition ports                                 Budget        Reason
+=============================================== ============= ==============================================
+inputs registered at the boundary               600 ps input  top stage register and up to 330 um of spine
+``srsp_head_valid``, ``srsp_head_lane``         600 ps input  the arbiter copy needs 400 ps inside
+outputs                                         750 ps output register and pin driver in 250 ps
+``rst_n``, ``clear_start``, ``shard_index``     600 ps input  registered at the boundary, ``shard_index`` tied
+=============================================== ============= ==============================================
 
 Floorplan
 ---------

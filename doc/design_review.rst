@@ -1,0 +1,61 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the timing and area budgets. Each row below is a fault that was shown with a failing case, the fix that the plan now carries, and the testbench run or flow run that covers it. Bench runs are named by their plusargs in design.json (for example ``test=inserts``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The kit's macro model ORs write data into the word and drives X on read data in cycles without a read. A sweep of zeros leaves power-up X in every word, and a clear leaves old keys valid.
+     - The project's own macro model (tb/fakeram_256x64.sv: a write overwrites the word, read data is registered) is named for simulation and sign-off. Read data is used only in the cycle after its read.
+     - ``test=clear`` (clear in mid-traffic, then the same keys again with first = 1). Gate-level simulation from random starts (sign-off check gatesim, not run yet).
+   * - R2
+     - high
+     - Two shards reply to one lane in one cycle. The loser has nowhere to wait and the shard pipeline cannot stall with read data in flight, so a reply is lost and the lane hangs.
+     - A six-entry reply queue per shard. A request enters the SRAM pipeline only with a reply slot reserved.
+     - ``test=workload`` (miss phase, every accepted key retires). Murphi model denc_messages.
+   * - R3
+     - high
+     - The request flop is the shard's only slot, so each shard has one credit. With a credit loop of three to four cycles the block reaches only 1.6 to 2.7 keys per cycle on misses.
+     - A six-entry request queue per shard, bypassed when empty, with one credit per entry.
+     - ``test=workload`` (``FIGURE miss_keys_per_cycle`` at least 4). ``test=latency`` (``FIGURE miss_latency_cycles`` at most 18).
+   * - R4
+     - high
+     - Two inserts back to back and then a hit. The hit overwrites the result register while the insert buffer is full, so one claimed way is never written and is claimed again.
+     - The write cycle is decided from registered state. When the insert buffer and the result register both hold an insert, the request flop holds for a cycle and the buffer is written.
+     - ``test=inserts`` (two and three inserts to one set back to back, each followed by a hit). Murphi model denc_pipeline.
+   * - R5
+     - high
+     - The PMT is full while keys are in registered stages behind it, and ``key_ready`` is a register, so a key is overwritten.
+     - ``lane_ready`` falls while fewer than six PMT or ROB entries are free (implementation plan, section Lane stop threshold).
+     - ``test=workload`` (miss phase with full PMTs, every key returns once and in order).
+   * - R6
+     - high
+     - A key accepted in the cycle before a clear lowers ``key_ready`` is still in the ingress, input or hash register when every PMT and ROB is empty, so the sweep starts early.
+     - A per-lane count of keys accepted and not returned. The sweep starts only when every count is zero.
+     - ``test=clear`` (keys accepted in each of the last cycles before ``key_ready`` falls, every lane).
+   * - R7
+     - medium
+     - After a reset, replies in three consecutive cycles all pick cache entry 0, so later repeats miss.
+     - The next victim is chosen from the valid bits as they will be after the current fill, and the pointer advances on each fill.
+     - ``test=burst`` (16 distinct misses, then 16 repeats on one lane, all hits).
+   * - R8
+     - medium
+     - Five new keys in one set. The fifth returns overflow with code 0, so the uniqueness rules fail on a correct design.
+     - The code and first-occurrence rules apply only to results with overflow = 0, counted from the last clear.
+     - ``test=overflow`` (overflow only when four other keys hold the set).
+   * - S1
+     - high
+     - Shard X last granted lane 6. Lanes 6 and 7 each repeat keys stored in X every second cycle in opposite cycles, always missing their caches. Lane 0 is refused in every cycle in which it may ask and barred the next, so it is never served.
+     - While a shard's waiting set of refused lanes is not empty, every other lane can be granted at most once more (implementation plan, section Request crossbar).
+     - ``test=starve`` (the three-lane pattern, with a key every second and every third cycle).
+
+No requirement was eased by the review.
