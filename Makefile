@@ -1,0 +1,173 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+CACHE_DEPTH ?= 12
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD ?= build
+KIT_DIR := build/kit/asap7
+STAMPS := build/flow/stamps
+SHARD := $(BUILD)/denc_shard
+TOP := $(BUILD)/springbok_denc
+SHARD_DIR := $(SHARD)
+
+export KIT_DIR THREADS CACHE_DEPTH RTL_FILES SHARD_DIR
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+SDC_denc_shard ?= constraints/denc_shard_func.sdc
+SDC_springbok_denc ?= constraints/springbok_denc_func.sdc
+FLOORPLAN_denc_shard ?= flow/denc_shard/floorplan.tcl
+FLOORPLAN_springbok_denc ?= flow/springbok_denc/floorplan.tcl
+PDN_denc_shard ?= flow/denc_shard/pdn.tcl
+PDN_springbok_denc ?= flow/springbok_denc/pdn.tcl
+
+YOSYS := yosys -q -l
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# content stamps: a stage reruns when the hash of an input changes, not its date
+hashed = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@scripts/stamp.sh $< $@
+
+FORCE:
+.PHONY: FORCE
+
+# values that steer synthesis count as inputs too
+define record
+$(shell mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1).new && \
+  (cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)))
+endef
+VARS := $(STAMPS)/vars/$(BUILD)
+$(call record,$(VARS)/denc_shard.synth,CACHE_DEPTH=$(CACHE_DEPTH) $(RTL_FILES))
+$(call record,$(VARS)/springbok_denc.synth,$(RTL_FILES))
+$(foreach level,denc_shard springbok_denc,\
+  $(call record,$(VARS)/$(level).files,$(SDC_$(level)) $(FLOORPLAN_$(level)) $(PDN_$(level))))
+
+.PHONY: kit synth-shard synth-top gpl-shard place-shard abstract-shard place-top gpl-top \
+        cts-shard cts-top eco-shard eco-top check-floorplan check-floorplan-shard \
+        check-floorplan-top check-withdrawn
+
+kit: $(KIT_DIR).ready
+
+$(call record,$(STAMPS)/vars/flow_home,$(FLOW_HOME))
+
+$(KIT_DIR).ready: $(call hashed,scripts/kit_setup.sh $(STAMPS)/vars/flow_home)
+	scripts/kit_setup.sh $(KIT_DIR)
+	echo "$(FLOW_HOME)" > $@
+
+KIT := $(call hashed,$(KIT_DIR).ready)
+COMMON = $(KIT) $(call hashed,flow/lib/kit.tcl flow/lib/load.tcl flow/lib/checks.tcl flow/$(1)/setup.tcl)
+
+# stage chain of one level: synthesis, scan, floorplan, grid, placement
+define level
+$(2)/1_synth.v: $(KIT) $(call hashed,$(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl \
+                  flow/$(1)/setup.tcl $(VARS)/$(1).synth)
+	mkdir -p $(2)/logs
+	BLOCK=$(1) OUT_DIR=$(2) $(YOSYS) $(2)/logs/1_synth.log -c flow/lib/synth.tcl
+	mv $(2)/1_synth.v.tmp $$@
+	scripts/cell_count.py $(2)/synth_stat.json | tee $(2)/synth_cells.txt
+
+$(2)/2_scan.odb: $(call COMMON,$(1)) $(call hashed,$(2)/1_synth.v flow/lib/scan.tcl $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_NETLIST=$(2)/1_synth.v \
+	  $(OPENROAD) flow/lib/scan.tcl |& tee $(2)/logs/2_scan.log
+
+$(2)/3_floorplan.odb: $(call COMMON,$(1)) \
+                      $(call hashed,$(2)/2_scan.odb flow/lib/floorplan.tcl flow/lib/pins.tcl \
+                        $$(FLOORPLAN_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/2_scan.odb FLOORPLAN=$$(FLOORPLAN_$(1)) \
+	  $(OPENROAD) flow/lib/floorplan.tcl |& tee $(2)/logs/3_floorplan.log
+
+$(2)/4_pdn.odb: $(call COMMON,$(1)) $(call hashed,$(2)/3_floorplan.odb flow/lib/pdn.tcl \
+                  $$(PDN_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/3_floorplan.odb PDN=$$(PDN_$(1)) \
+	  $(OPENROAD) flow/lib/pdn.tcl |& tee $(2)/logs/4_pdn.log
+
+$(2)/5_gpl.odb: $(call COMMON,$(1)) \
+                $(call hashed,$(2)/4_pdn.odb flow/lib/global_place.tcl flow/lib/stitch.tcl \
+                  flow/$(1)/chains.tcl $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/4_pdn.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/global_place.tcl |& tee $(2)/logs/5_gpl.log
+
+$(2)/6_place.odb: $(call COMMON,$(1)) \
+                  $(call hashed,$(2)/5_gpl.odb flow/lib/place.tcl flow/lib/report.tcl \
+                    $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/5_gpl.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/place.tcl |& tee $(2)/logs/6_place.log
+
+$(2)/7_cts.odb: $(call COMMON,$(1)) \
+                $(call hashed,$(2)/6_place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl flow/lib/report.tcl \
+                  $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/6_place.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/cts.tcl |& tee $(2)/logs/7_cts.log
+
+$(2)/8_eco.odb: $(call COMMON,$(1)) \
+                $(call hashed,$(2)/7_cts.odb flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/report.tcl \
+                  $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/7_cts.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/eco.tcl |& tee $(2)/logs/8_eco.log
+
+build/flow/$(1)_place.png: $(call hashed,$(2)/6_place.odb flow/lib/image.tcl)
+	IN_DB=$(2)/6_place.odb IMAGE=$$@ $(OPENROAD) flow/lib/image.tcl > /dev/null
+endef
+
+ABSTRACT := $(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib
+
+$(eval $(call level,denc_shard,$(SHARD),))
+$(eval $(call level,springbok_denc,$(TOP),$(ABSTRACT)))
+
+synth-shard: $(SHARD)/1_synth.v
+gpl-shard: $(SHARD)/5_gpl.odb
+place-shard: $(SHARD)/6_place.odb build/flow/denc_shard_place.png
+synth-top: $(TOP)/1_synth.v
+gpl-top: $(TOP)/5_gpl.odb
+place-top: $(TOP)/6_place.odb build/flow/springbok_denc_place.png
+abstract-shard: $(ABSTRACT) $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib
+cts-shard: $(SHARD)/7_cts.odb
+cts-top: $(TOP)/7_cts.odb
+eco-shard: $(SHARD)/8_eco.odb
+eco-top: $(TOP)/8_eco.odb
+
+# early abstract of the placed partition, one corner a session
+$(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib &: \
+    $(call COMMON,denc_shard) $(call hashed,$(SHARD)/6_place.odb flow/lib/abstract.tcl $(SDC_denc_shard))
+	for corner in SS FF TT; do \
+	  CORNER=$$corner BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/6_place.odb SDC=$(SDC_denc_shard) \
+	    $(OPENROAD) flow/lib/abstract.tcl |& tee $(SHARD)/logs/abstract_$$corner.log || exit 1; \
+	done
+
+# floorplan and scan targets, on the placed databases unless told otherwise
+CHECK_STAGE ?= 6_place
+
+check-floorplan: check-floorplan-shard check-floorplan-top
+
+check-floorplan-shard: $(SHARD)/3_floorplan.odb $(SHARD)/$(CHECK_STAGE).odb
+	BLOCK=denc_shard FLOORPLAN_DB=$(SHARD)/3_floorplan.odb CHECK_DB=$(SHARD)/$(CHECK_STAGE).odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/3_floorplan.odb $(TOP)/$(CHECK_STAGE).odb
+	BLOCK=springbok_denc FLOORPLAN_DB=$(TOP)/3_floorplan.odb CHECK_DB=$(TOP)/$(CHECK_STAGE).odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# every netlist of both levels, or the ones named
+NETLISTS ?= $(SHARD)/1_synth.v $(TOP)/1_synth.v
+
+check-withdrawn: $(NETLISTS)
+	scripts/check_withdrawn.sh $(sort $(NETLISTS) $(wildcard $(SHARD)/*.v $(TOP)/*.v))
+
+# checks of every landing, protocol models, and the sign-off command on every level
+.PHONY: test model signoff
+
+test:
+	scripts/ci_checks.sh
+
+model:
+	model/run_models.sh
+
+signoff: place-shard abstract-shard place-top check-floorplan check-withdrawn
+	signoff run signoff/denc_shard.toml --out build/signoff/denc_shard
+	signoff run signoff/springbok_denc.toml --out build/signoff/springbok_denc

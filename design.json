@@ -1,0 +1,66 @@
+{
+  "top": "springbok_denc",
+  "files": [
+    "rtl/denc_hash_pkg.sv",
+    "rtl/denc_hash.sv",
+    "rtl/denc_local_cache.sv",
+    "rtl/denc_pmt.sv",
+    "rtl/denc_rob.sv",
+    "rtl/denc_lane.sv",
+    "rtl/denc_reply_arbiter.sv",
+    "rtl/denc_sram_way.sv",
+    "rtl/denc_shard_table.sv",
+    "rtl/denc_shard.sv",
+    "rtl/denc_sync.sv",
+    "rtl/denc_reset_sync.sv",
+    "rtl/denc_apb_regs.sv",
+    "rtl/denc_clear_ctrl.sv",
+    "rtl/denc_counters.sv",
+    "rtl/denc_ingress.sv",
+    "rtl/denc_egress.sv",
+    "rtl/denc_request_xbar.sv",
+    "rtl/denc_reply_xbar.sv",
+    "rtl/springbok_denc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "springbok_denc_tb",
+    "files": [
+      "tb/denc_tb_scoreboard.sv",
+      "tb/springbok_denc_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=collide",
+      "+test=inserts",
+      "+test=burst",
+      "+test=overflow",
+      "+test=clear",
+      "+test=registers",
+      "+test=resets",
+      "+test=starve",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/denc_model.py",
+  "macros": [
+    {"name": "fakeram_256x64", "model": ["tb/fakeram_256x64.sv"]},
+    {"name": "denc_shard"}
+  ],
+  "platform": "asap7",
+  "flow": {"config": "flow/springbok_denc/setup.tcl", "sdc": ["constraints/springbok_denc_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Speeding up the reuse buffer in parallel pre-execution"]}
+}

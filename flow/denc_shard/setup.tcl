@@ -1,0 +1,16 @@
+set design denc_shard
+set clock_period_ps 1000
+set black_boxes {}
+set black_box_parameters {}
+set top_parameters [list CACHE_DEPTH $::env(CACHE_DEPTH)]
+
+# modules under this estimated gate count are flattened into their parent
+set keep_min_cost 400
+set clock_gate_min_flops 4
+
+set top_layer M6
+
+set block_lefs {}
+set block_libs {}
+
+set place_density 0.62

@@ -1,0 +1,50 @@
+# chains 0 to 15 run through the top's own clk flops and then through the
+# partitions' chains, chain 16 holds the pclk flops
+set top [ord::get_db_block]
+set core_flops {}
+set apb_flops {}
+foreach flop [scan_flops] {
+  switch [clock_root [$flop findITerm CLK]] {
+    clk {lappend core_flops $flop}
+    pclk {lappend apb_flops $flop}
+    default {flow_fail "flop [$flop getName] on no known clock"}
+  }
+}
+
+# the clk flops of each partition column feed its two partitions, the
+# southern half the lower one and the northern half the upper one
+set columns {{} {} {} {}}
+foreach flop $core_flops {
+  set x [[$flop getBBox] xMin]
+  set column 0
+  for {set next 1} {$next < 4} {incr next} {
+    if {$x >= [[[$top findInst "u_shard$next"] getBBox] xMin]} {
+      set column $next
+    }
+  }
+  lset columns $column [concat [lindex $columns $column] [list $flop]]
+}
+
+foreach column {0 1 2 3} {
+  set by_height [lsort -integer -index 1 [lmap flop [lindex $columns $column] {
+    list $flop [[$flop getBBox] yMin]
+  }]]
+  set half [expr {[llength $by_height] / 2}]
+  set halves [list [lrange $by_height 0 [expr {$half - 1}]] [lrange $by_height $half end]]
+  foreach shard [list $column [expr {$column + 4}]] flops $halves {
+    set order [serpentine [lmap item $flops {lindex $item 0}] 5.4]
+    set length [expr {([llength $order] + 1) / 2}]
+    foreach bit {0 1} {
+      set chain [expr {2 * $shard + $bit}]
+      set segment [lrange $order [expr {$bit * $length}] [expr {($bit + 1) * $length - 1}]]
+      set partition [$top findInst "u_shard$shard"]
+      set source [[$top findBTerm "scan_in\[$chain\]"] getNet]
+      stitch $source $segment [$partition findITerm "scan_in\[$bit\]"]
+      puts "chains: chain $chain, [llength $segment] top flops, then u_shard$shard"
+    }
+  }
+}
+
+set flops [serpentine $apb_flops 5.4]
+stitch [[$top findBTerm "scan_in\[16\]"] getNet] $flops [$top findBTerm "scan_out\[16\]"]
+puts "chains: chain 16, [llength $flops] pclk flops"

@@ -1,0 +1,10 @@
+# clock wires are estimated on M5, where the tree is routed; the platform's
+# default resistance is more than twice that of M5
+set_wire_rc -clock -layer M5
+
+# LVT buffers, the leaves clustered at the default size
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+set hold_margin 10

@@ -1,0 +1,16 @@
+set design springbok_denc
+set clock_period_ps 1000
+set black_boxes {denc_shard}
+set black_box_parameters {denc_shard CACHE_DEPTH}
+set top_parameters {}
+
+set keep_min_cost 400
+set clock_gate_min_flops 4
+
+set top_layer M7
+
+# the partition enters as its early abstract
+set block_lefs [list $::env(SHARD_DIR)/denc_shard.lef]
+set block_libs [list $::env(SHARD_DIR)/denc_shard_ss.lib]
+
+set place_density 0.62
