@@ -1,5 +1,5 @@
 module denc_shard #(
-  parameter int CACHE_DEPTH = 16
+  parameter int CACHE_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
