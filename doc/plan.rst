@@ -115,7 +115,7 @@ Local cache
 
 The cache follows the dedicated associative search device of "Speeding up the reuse buffer in parallel pre-execution" (section 4.2). It has a lookup port and a fill port, and each is a full search of every entry. No priority encoder is used, because an entry is written only when every match line of the fill port misses, so a hit is always unique and the code is taken from the matching entry by an AND-OR selection.
 
-The fill port searches the hash of the replied PMT entry. If every match line misses and the reply is not an overflow, the victim entry chosen in the previous cycle is written with the hash and the reply's way. The next victim is chosen from the valid bits as they will be after the current fill: the lowest invalid entry if there is one, otherwise a round-robin pointer that advances on every fill. Back-to-back fills therefore never reuse one entry.
+The fill port searches the hash of the replied PMT entry. If every match line misses and the reply is not an overflow, the victim entry chosen in the previous cycle is written with the hash and the reply's way. The next victim is chosen from the valid bits as they will be after the current fill: the lowest invalid entry if there is one, otherwise the entry after the round-robin pointer. The pointer advances only when an entry is written, never on an overflow reply or a fill that finds its hash already cached. Back-to-back fills therefore never reuse one entry.
 
 A lookup in the same cycle as a reply also compares its hash with the hash of the replied PMT entry. On a match with a reply that is not an overflow, the lookup takes the reply's code as a hit with first = 0, because that PMT entry is freed at the end of the cycle and must not gain a merged ROB entry. On a match with an overflow reply, the lookup allocates a new PMT entry.
 
@@ -200,7 +200,7 @@ Clear, enable and reset
 Clear
 ~~~~~
 
-A clear is requested by writing 1 to CONTROL.clear. The sequencer takes the request when it is idle. It stops every lane (``key_ready`` falls at the next edge) and waits until every lane's count of keys accepted at the port and not yet returned on ``code_valid`` is zero. Keys accepted before the clear therefore complete against the old dictionary. It then pulses ``clear_start`` to every partition. Each partition writes 0 to all 256 sets of its four macros in 256 cycles and invalidates its local cache and PMT. The sequencer returns to idle when every partition's ``clear_busy`` has fallen, at the earliest four cycles after the pulse. STATUS.busy is set from the write until the sequencer is idle again.
+A clear is requested by writing 1 to CONTROL.clear. The sequencer takes the request when it is idle. It stops every lane (``key_ready`` falls at the next edge), lets four cycles pass so that a key accepted at the edge where ``key_ready`` falls is counted, and then waits until every lane's count of keys accepted at the port and not yet returned on ``code_valid`` is zero. Keys accepted before the clear therefore complete against the old dictionary. It then pulses ``clear_start`` to every partition. Each partition writes 0 to all 256 sets of its four macros in 256 cycles and invalidates its local cache and PMT. The sequencer returns to idle when every partition's ``clear_busy`` has fallen, at the earliest four cycles after the pulse. STATUS.busy is set from the write until the sequencer is idle again.
 
 Enable
 ~~~~~~
@@ -259,7 +259,7 @@ The top is a rectangle of about 428 by 306 um (1.4:1). The eight partitions stan
 
 Key pins are on the west edge within the spine's height, code pins on the east edge within the spine's height, APB pins on the north edge, and clock, reset and scan pins on the south edge.
 
-The partition holds about 23,000 cells (about 3,000 um2) and four macros of 16.72 by 42 um (2,810 um2). At 53% starting utilization the core is about 11,000 um2, for example 96 um wide and 118 um tall. All signal pins are on the spine edge, on M5. The four macros stand in one row along the far edge, flush with the core edge, as two facing pairs (way 0 flipped, way 1, way 2 flipped, way 3) with about 12 um between the pins of each pair. The way compare of each pair sits in its channel, and the free-way select and the insert bypass sit just above the macro row. The front end (hash, local cache, PMT and ROB) fills the spine side.
+The partition was synthesized at every cache depth from 8 to 24 in steps of four, and ``CACHE_DEPTH`` is set to 12, the depth whose count comes nearest the planned 23,000 cells (runs/synth-depth.rst). At that depth it holds 22,931 cells (3,309 um2) and four macros of 16.72 by 42 um (2,809 um2). At 53% starting utilization (cells and macros over the core) the core is 11,543 um2. Its width is the square root of the core area over 1.25, 96.1 um, which leaves room for the 90.9 um macro row and gives the top its 1.4:1 outline. The core is therefore 96.1 um wide and 120.2 um tall, in a die of 97.0 by 122.9 um. All signal pins are on the spine edge, on M5. The four macros stand in one row along the far edge, flush with the core edge, as two facing pairs (way 0 flipped, way 1, way 2 flipped, way 3) with about 12 um between the pins of each pair. The way compare of each pair sits in its channel, and the free-way select and the insert bypass sit just above the macro row. The front end (hash, local cache, PMT and ROB) fills the spine side.
 
 Power
 -----
