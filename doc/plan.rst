@@ -255,7 +255,7 @@ outputs                                         750 ps output register and pin d
 Floorplan
 ---------
 
-The top is a rectangle of about 428 by 306 um (1.4:1). The eight partitions stand in two rows of four with channels of at most 12 um, and a horizontal spine of about 60 um between the rows holds the crossbars, the ingress and egress registers, the register file and the repeaters. Partitions 0 to 3 form the lower row from west to east and 4 to 7 the upper row. The upper row is mirrored about the x axis so that every partition's pin edge faces the spine. Above a partition the top routes only vertically on M7, so all east-west traffic runs in the spine. The central cut of the spine carries about 1,100 signals, which sets its height on M4 and M6.
+The top is a rectangle of 438.9 by 321.0 um (1.37:1), which follows from four partitions of 97.0 um and three channels of 11.9 um across, two partitions of 122.9 um and a spine of 60.2 um up, and the margins for the ports and the power ring. The eight partitions stand in two rows of four with channels of at most 12 um, and a horizontal spine of about 60 um between the rows holds the crossbars, the ingress and egress registers, the register file and the repeaters. Partitions 0 to 3 form the lower row from west to east and 4 to 7 the upper row. The upper row is mirrored about the x axis so that every partition's pin edge faces the spine. Above a partition the top routes only vertically on M7, so all east-west traffic runs in the spine. The central cut of the spine carries about 1,100 signals, which sets its height on M4 and M6.
 
 Key pins are on the west edge within the spine's height, code pins on the east edge within the spine's height, APB pins on the north edge, and clock, reset and scan pins on the south edge.
 

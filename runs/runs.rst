@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at SS with 5% OCV, 10% on the typical-only macro views and 30 ps of setup uncertainty, with ideal clocks before the clock tree. Every slack that includes a macro path is an estimate. Hold, overflow and DRC are not measured before routing.
+
+=================== ========== ================= ========= ========= ======== ========== ===== ================
+Run                 Commit     Stage reached     WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (cells)
+=================== ========== ================= ========= ========= ======== ========== ===== ================
+synth-depth         15170d4    synthesis         n/a       n/a       n/a      n/a        n/a   21,320 to 28,396
+place-1 partition   15170d4    placement         -0.4      -0.4      not run  0 (groute) n/a   26,903
+place-1 top         15170d4    placement         +9.7      0.0       not run  not run    n/a   26,551
+cts-trial partition 15170d4    clock tree        -29.3     -426.6    588 bufs not run    n/a   28,539
+place-2 partition   2fa9981    placement         +0.8      0.0       not run  not run    n/a   24,927
+place-2 top         2fa9981    placement         +9.5      0.0       not run  not run    n/a   26,532
+=================== ========== ================= ========= ========= ======== ========== ===== ================
+
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst. The bench and mutant runs are recorded in bench-1.rst.
