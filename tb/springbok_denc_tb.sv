@@ -1079,7 +1079,7 @@ module springbok_denc_tb;
   endtask
 
   // run: burst
-  task automatic burst(input int lanes_mask, input bit one_shard);
+  task automatic burst(input int lanes_mask, input bit one_shard, input int size);
     int hits_before;
     int hits_after;
     int lanes;
@@ -1089,7 +1089,7 @@ module springbok_denc_tb;
       if (lanes_mask[lane]) begin
         lanes++;
         shard = random_below(8);
-        for (int k = 0; k < 16; k++) begin
+        for (int k = 0; k < size; k++) begin
           lane_keys[lane][k] = one_shard ? random_key_in_shard(shard) : random_key();
           send(lane, lane_keys[lane][k]);
         end
@@ -1099,20 +1099,20 @@ module springbok_denc_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (lanes_mask[lane]) begin
         scoreboard.latency_limit[lane] = HIT_BOUND;
-        for (int k = 0; k < 16; k++)
+        for (int k = 0; k < size; k++)
           send(lane, lane_keys[lane][k]);
       end
     wait_idle(500);
     for (int lane = 0; lane < LANES; lane++) begin
       scoreboard.latency_limit[lane] = 0;
       if (lanes_mask[lane])
-        for (int k = 0; k < 16; k++)
-          expect_result(lane, 15 - k, lane_keys[lane][k], 0, 0);
+        for (int k = 0; k < size; k++)
+          expect_result(lane, size - 1 - k, lane_keys[lane][k], 0, 0);
     end
     read_counter(HITS, hits_after);
-    if (hits_after - hits_before != 16 * lanes)
+    if (hits_after - hits_before != size * lanes)
       fail($sformatf("burst on lanes %b: HITS rose by %0d, expected %0d",
-                     lanes_mask[7:0], hits_after - hits_before, 16 * lanes));
+                     lanes_mask[7:0], hits_after - hits_before, size * lanes));
   endtask
 
   // a key with a chosen hash bit, and a key whose hash differs from it in that bit alone, in sets with room
@@ -1141,8 +1141,11 @@ module springbok_denc_tb;
     set_keys[near_set]++;
   endtask
 
+  logic [63:0] order_keys [0:LANES-1][0:71];
+  int cached [0:LANES-1];
+
   // probe from the newest key back until one misses, one key per lane at a time
-  task automatic count_cached(input int newest, output int cached [0:LANES-1]);
+  task automatic count_cached(input int newest);
     bit done [0:LANES-1];
     int index;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1165,18 +1168,38 @@ module springbok_denc_tb;
     end
   endtask
 
-  logic [63:0] order_keys [0:LANES-1][0:71];
-
   task automatic test_burst();
     logic [63:0] pair [0:1];
-    int cached [0:LANES-1];
     int depth;
+    int size;
 
-    // review R7: 16 distinct misses on one lane after reset, then the 16 repeats, all hits
-    burst(8'b0000_0001, 1);
-    burst(8'b0000_0001, 0);
-    burst(8'b0100_1000, 0);
-    burst(8'b1111_1111, 1);
+    // the cache depth, from the newest keys held after three times the largest depth in fills. Each lane
+    // sends to its own shard and leaves three cycles between keys, so that no request is refused and the
+    // fills come in the order of the keys.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 72; k++) begin
+        order_keys[lane][k] = random_key_in_shard(lane);
+        send_gap(lane, order_keys[lane][k], 3);
+      end
+    wait_idle(2000);
+    count_cached(71);
+    depth = cached[0];
+    $display("FIGURE cache_depth_entries %0d", depth);
+    for (int lane = 0; lane < LANES; lane++)
+      if (cached[lane] != depth || depth < 8 || depth > 24)
+        fail($sformatf("lane %0d holds its %0d newest keys, lane 0 holds %0d, expected 8 to 24 on every lane",
+                       lane, cached[lane], depth));
+
+    // review R7: distinct misses on one lane after a reset, as many as the cache holds up to 16, then the
+    // same keys again, all hits
+    core_reset(CORE_RESET_EDGES);
+    after_core_reset(1);
+    forget_sets();
+    size = depth < 16 ? depth : 16;
+    burst(8'b0000_0001, 1, size);
+    burst(8'b0000_0001, 0, size);
+    burst(8'b0100_1000, 0, size);
+    burst(8'b1111_1111, 1, size);
 
     // keys whose hashes differ in one bit, for every bit and both values of it, are cached side by side
     // and both hit. The second key of each pair is filled only once the first is cached.
@@ -1202,23 +1225,6 @@ module springbok_denc_tb;
         scoreboard.latency_limit[lane] = 0;
     end
 
-    // the cache depth, from the newest keys held after three times the largest depth in fills. Each lane
-    // sends to its own shard and leaves three cycles between keys, so that no request is refused and the
-    // fills come in the order of the keys.
-    for (int lane = 0; lane < LANES; lane++)
-      for (int k = 0; k < 72; k++) begin
-        order_keys[lane][k] = random_key_in_shard(lane);
-        send_gap(lane, order_keys[lane][k], 3);
-      end
-    wait_idle(2000);
-    count_cached(71, cached);
-    depth = cached[0];
-    $display("FIGURE cache_depth_entries %0d", depth);
-    for (int lane = 0; lane < LANES; lane++)
-      if (cached[lane] != depth || depth < 8 || depth > 24)
-        fail($sformatf("lane %0d holds its %0d newest keys, lane 0 holds %0d, expected 8 to 24 on every lane",
-                       lane, cached[lane], depth));
-
     // after a clear the victim pointer starts again at the first entry, so one fill more than the depth
     // leaves exactly the newest keys
     write_control(32'h3);
@@ -1230,7 +1236,7 @@ module springbok_denc_tb;
         send_gap(lane, order_keys[lane][k], 3);
       end
     wait_idle(500);
-    count_cached(depth, cached);
+    count_cached(depth);
     for (int lane = 0; lane < LANES; lane++)
       if (cached[lane] != depth)
         fail($sformatf("lane %0d: %0d fills after a clear left %0d of the newest keys cached, expected %0d",
@@ -1830,6 +1836,8 @@ module springbok_denc_tb;
 
   task automatic test_starve();
     int lane0_results;
+    int starve_period [6] = '{2, 3, 5, 5, 5, 5};
+    int starve_offset [6] = '{1, 1, 1, 2, 3, 4};
     // starvation case: shard X last granted lane 6, lanes 6 and 7 miss in turn on alternate cycles,
     // lane 0 sends keys of shard X and must be served within the bound
     $readmemh("tests/cases/starve_keys.hex", starve_keys);
@@ -1837,17 +1845,19 @@ module springbok_denc_tb;
       send(1 + k % 2, starve_keys[k]);
     wait_idle(1000);
 
-    for (int variant = 0; variant < 2; variant++) begin
-      send(6, starve_keys[112 + variant]);
+    // a refused lane asks again five cycles later, so streams with a key every fifth cycle, lane 7 one to
+    // four cycles after lane 6, meet a retry of lane 0 in the same cycle as lane 7 after a grant to lane 6
+    for (int variant = 0; variant < 6; variant++) begin
+      send(6, starve_keys[112 + variant % 2]);
       wait_idle(100);
       for (int k = 0; k < 40; k++) begin
         stream_key[6][k] = starve_keys[k];
         stream_key[7][k] = starve_keys[40 + k];
       end
-      lane_period[6] = 2 + variant;
+      lane_period[6] = starve_period[variant];
       lane_phase[6] = 0;
-      lane_period[7] = 2 + variant;
-      lane_phase[7] = 1;
+      lane_period[7] = starve_period[variant];
+      lane_phase[7] = starve_offset[variant];
       stream_length[6] = 40;
       stream_length[7] = 40;
       run(40);
@@ -1855,13 +1865,17 @@ module springbok_denc_tb;
       scoreboard.latency_limit[0] = STARVE_BOUND;
       lane0_results = scoreboard.lane_results[0];
       for (int k = 0; k < 16; k++)
-        send_gap(0, starve_keys[80 + 16 * variant + k], 3);
+        send_gap(0, starve_keys[80 + 16 * (variant % 2) + k], 3);
       wait_results(0, lane0_results + 16, 16 * STARVE_BOUND);
       stream_stop();
       wait_idle(500);
       scoreboard.latency_limit[0] = 0;
-      $display("FIGURE starve_every_%0d_lane0_max_latency_cycles %0d", 2 + variant,
-               scoreboard.lane_latency_max[0]);
+      if (variant < 2)
+        $display("FIGURE starve_every_%0d_lane0_max_latency_cycles %0d", starve_period[variant],
+                 scoreboard.lane_latency_max[0]);
+      else
+        $display("FIGURE starve_every_5_offset_%0d_lane0_max_latency_cycles %0d", starve_offset[variant],
+                 scoreboard.lane_latency_max[0]);
       lane_timing_reset();
     end
     check_counters(-1);
