@@ -49,7 +49,7 @@ $(foreach level,denc_shard springbok_denc,\
   $(call record,$(VARS)/$(level).files,$(SDC_$(level)) $(FLOORPLAN_$(level)) $(PDN_$(level))))
 
 .PHONY: kit synth-shard synth-top gpl-shard place-shard abstract-shard place-top gpl-top \
-        cts-shard cts-top eco-shard eco-top check-floorplan check-floorplan-shard \
+        cts-shard cts-top eco-shard eco-top grt-shard route-shard final-shard gds-shard check-floorplan check-floorplan-shard \
         check-floorplan-top check-withdrawn
 
 kit: $(KIT_DIR).ready
@@ -100,7 +100,8 @@ $(2)/6_place.odb: $(call COMMON,$(1)) \
 	  $(OPENROAD) flow/lib/place.tcl |& tee $(2)/logs/6_place.log
 
 $(2)/7_cts.odb: $(call COMMON,$(1)) \
-                $(call hashed,$(2)/6_place.odb flow/lib/cts.tcl flow/$(1)/clock.tcl flow/lib/report.tcl \
+                $(call hashed,$(2)/6_place.odb flow/lib/corners.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl \
+                  flow/lib/report.tcl \
                   $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/6_place.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/cts.tcl |& tee $(2)/logs/7_cts.log
@@ -131,6 +132,32 @@ cts-shard: $(SHARD)/7_cts.odb
 cts-top: $(TOP)/7_cts.odb
 eco-shard: $(SHARD)/8_eco.odb
 eco-top: $(TOP)/8_eco.odb
+
+# routing, fill and stream of the partition
+$(SHARD)/8_grt.odb: $(call COMMON,denc_shard) \
+                    $(call hashed,$(SHARD)/7_cts.odb flow/lib/corners.tcl flow/lib/global_route.tcl \
+                      flow/lib/report.tcl $(SDC_denc_shard) $(VARS)/denc_shard.files)
+	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/7_cts.odb SDC=$(SDC_denc_shard) \
+	  $(OPENROAD) flow/lib/global_route.tcl |& tee $(SHARD)/logs/8_grt.log
+
+$(SHARD)/9_route.odb: $(call COMMON,denc_shard) $(call hashed,$(SHARD)/8_grt.odb flow/lib/route.tcl)
+	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/8_grt.odb \
+	  $(OPENROAD) flow/lib/route.tcl |& tee $(SHARD)/logs/9_route.log
+
+$(SHARD)/final.odb $(SHARD)/final.def $(SHARD)/final.png &: $(call COMMON,denc_shard) \
+    $(call hashed,$(SHARD)/9_route.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
+      $(SDC_denc_shard))
+	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/9_route.odb SDC=$(SDC_denc_shard) \
+	  $(OPENROAD) flow/lib/final.tcl |& tee $(SHARD)/logs/final.log
+
+$(SHARD)/final.gds: $(KIT) $(call hashed,$(SHARD)/final.def flow/lib/gds.py)
+	DESIGN=denc_shard IN_DEF=$(SHARD)/final.def OUT_GDS=$@ \
+	  klayout -b -r flow/lib/gds.py |& tee $(SHARD)/logs/gds.log
+
+grt-shard: $(SHARD)/8_grt.odb
+route-shard: $(SHARD)/9_route.odb
+final-shard: $(SHARD)/final.odb
+gds-shard: $(SHARD)/final.gds
 
 # early abstract of the placed partition, one corner a session
 $(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib &: \

@@ -34,3 +34,5 @@ Utilization                      n/a         n/a            57.5%
 ================================ =========== ============== ===============
 
 The trial started from place-1 and repaired hold at SS only, so its figures are not a like-for-like comparison.
+
+The tree step was later given a useful-skew move on the ``head_take`` clock gate, recorded in route-1.rst. The current ``7_cts.odb`` comes from that run (WNS -15.6 ps, TNS -40.3 ps, 901 hold buffers).

@@ -12,6 +12,8 @@ place-1 top         15170d4    placement         +9.7      0.0       not run  no
 cts-trial partition 15170d4    clock tree        -29.3     -426.6    588 bufs not run    n/a   28,539
 place-2 partition   2fa9981    placement         +0.8      0.0       not run  not run    n/a   24,927
 place-2 top         2fa9981    placement         +9.5      0.0       not run  not run    n/a   26,532
+cts-2 partition     2fa9981+   clock tree        -15.6     -40.3     +17/+9   n/a        n/a   26,803
+route-1 partition   2fa9981+   global route      -22.0     -96.0     +24/+10  0          n/a   26,894
 =================== ========== ================= ========= ========= ======== ========== ===== ================
 
-Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst. The bench and mutant runs are recorded in bench-1.rst.
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.

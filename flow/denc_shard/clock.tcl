@@ -2,9 +2,21 @@
 # default resistance is more than twice that of M5
 set_wire_rc -clock -layer M5
 
+# the macros are left off the tree and joined to it afterwards, because the
+# tree builder gives them a branch of their own that arrives 140 ps late
+set macro_clock_pin clk
+set macro_clock_pins [detach_macro_clocks $macro_clock_pin]
+
 # LVT buffers, the leaves clustered at the default size
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+attach_macro_clocks $macro_clock_pins
+
+# the head_take gate takes its enable from srsp_head_lane within the port
+# budget, which counts from the registers' arrival, while the gate is clocked
+# 90 ps before them, so it is clocked 30 ps later
+set clock_pin_delays {u_table/head_take_ICGx1_ASAP7_75t_R_ENA/CLK 30}
 
 set hold_margin 10
