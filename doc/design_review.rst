@@ -56,6 +56,16 @@ The plan was reviewed before design work by working concrete cases through it: o
      - high
      - Shard X last granted lane 6. Lanes 6 and 7 each repeat keys stored in X every second cycle in opposite cycles, always missing their caches. Lane 0 is refused in every cycle in which it may ask and barred the next, so it is never served.
      - While a shard's waiting set of refused lanes is not empty, every other lane can be granted at most once more (implementation plan, section Request crossbar).
-     - ``test=starve`` (the three-lane pattern, with a key every second and every third cycle).
+     - ``test=starve`` (the three-lane pattern with a key every second, third and fifth cycle; the fifth-cycle pattern starves lane 0 under plain round robin, because a refused lane asks again five cycles later).
+   * - M1
+     - high
+     - Murphi model denc_messages: a clear is taken with nothing in flight, the drain test passes at once, and a key accepted while ``key_ready`` is still 1 is in flight when the sweep starts.
+     - The sequencer waits four cycles after it stops the lanes before the drain test (implementation plan, section Clear).
+     - Murphi model denc_messages. ``test=clear`` (keys accepted in each of the last cycles before ``key_ready`` falls). A bench case with the clear written while idle and a key in the next cycle is not written yet.
+   * - M2
+     - medium
+     - Murphi model denc_pipeline: a victim pointer that moves on an overflow reply lets the next two fills share one entry (misses on A and on an overflowing E, then on B and C; C overwrites B).
+     - The pointer moves only when an entry is written (implementation plan, section Local cache).
+     - Murphi model denc_pipeline. The A, E, B, C sequence is not a bench case yet.
 
 No requirement was eased by the review.

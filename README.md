@@ -6,10 +6,13 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow through placement exist for both levels. Clock trees, routing, GDS and a full `signoff run` are not done yet, so every layout, timing and deck check of the sign-off command stands open in signoff/pending. Flow figures come from commit 2fa9981 (runs/place-2.rst) and bench figures from the sign-off command's bench run at the same RTL.
+The design is **not signed off**. RTL, testbench, constraints and the flow through placement exist for both levels, and the partition also has a clock tree and a global route (runs/route-1.rst: no overflow, WNS -22.0 ps at SS, hold met at SS and FF). Detailed routing, GDS, the top's clock tree and a full `signoff run` are not done yet, so every layout, timing and deck check of the sign-off command stands open in signoff/pending with its reason. RTL freeze is not declared.
+
+Open items besides the layout: the mutant check catches 24 of 30 (bar 26), and coverage is not measured yet. The top's own logic is 23,231 cells against an estimate of 14,000. The locked partition limit sets `cells` to 46,000, twice the specification's estimate of 23,000, so its size check is looser than the specification's figure; the project's own count (runs/synth-depth.rst) holds the partition near 23,000. Flow figures come from commit 2fa9981 (runs/place-2.rst) and bench figures from the sign-off command's bench run at the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
+| Core clock, partition after the clock tree | 1.0 GHz at SS, 5% OCV | WNS -22.0 ps at global route (estimate) | runs/route-1.rst |
 | Core clock | 1.0 GHz at SS, 5% OCV | placed WNS +0.8 ps partition, +9.5 ps top (ideal clocks, before the clock tree; estimate, since the macro views are typical only) | runs/place-2.rst |
 | Hit keys per cycle | at least 8 | 8.000 | bench `test=workload` |
 | Miss keys per cycle | at least 4 | 4.777 | bench `test=workload` |
@@ -35,7 +38,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make test` | The CI checks: the hash model, `signoff run --only lock,design,bench` at both levels, the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check, and the withdrawn-macro check. About 20 minutes. |
 | `make place-shard`, `make place-top` | Synthesis, scan, floorplan, power grid and placement of one level. |
 | `make model` | The two Murphi models of the protocols (outside CI). |
-| `make signoff` | Every level from a clean checkout to placement and the sign-off command on it. Routing and GDS are not in the flow yet. |
+| `make signoff` | Every level from a clean checkout to placement and the sign-off command on it. The partition's clock tree and global route are `make cts-shard grt-shard`; its detailed route and GDS targets (`route-shard`, `final-shard`, `gds-shard`) are written and have not been run. |
 
 `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
