@@ -8,7 +8,7 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The design is **not signed off**. RTL, testbench, constraints and the flow through placement exist for both levels, and the partition also has a clock tree and a global route (runs/route-1.rst: no overflow, WNS -22.0 ps at SS, hold met at SS and FF). Detailed routing, GDS, the top's clock tree and a full `signoff run` are not done yet, so every layout, timing and deck check of the sign-off command stands open in signoff/pending with its reason. RTL freeze is not declared.
 
-Open items besides the layout: the mutant check catches 24 of 30 (bar 26), and coverage is not measured yet. The top's own logic is 23,231 cells against an estimate of 14,000. The locked partition limit sets `cells` to 46,000, twice the specification's estimate of 23,000, so its size check is looser than the specification's figure; the project's own count (runs/synth-depth.rst) holds the partition near 23,000. Flow figures come from commit 2fa9981 (runs/place-2.rst) and bench figures from the sign-off command's bench run at the same RTL.
+Open items besides the layout: coverage is not measured yet, and three mutants survive (27 of 30 caught, bar 26, in a CI run of commit a3f7919): a stuck bit in the cache fill search, the PMT free count, and the same-cycle bypass on lane 7. The top's own logic is 23,231 cells against an estimate of 14,000. The locked partition limit sets `cells` to 46,000, twice the specification's estimate of 23,000, so its size check is looser than the specification's figure; the project's own count (runs/synth-depth.rst) holds the partition near 23,000. Flow figures come from commit 2fa9981 (runs/place-2.rst) and bench figures from the sign-off command's bench run at the same RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
