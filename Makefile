@@ -116,7 +116,7 @@ build/flow/$(1)_place.png: $(call hashed,$(2)/6_place.odb flow/lib/image.tcl)
 	IN_DB=$(2)/6_place.odb IMAGE=$$@ $(OPENROAD) flow/lib/image.tcl > /dev/null
 endef
 
-ABSTRACT := $(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib
+ABSTRACT := $(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib
 
 $(eval $(call level,denc_shard,$(SHARD),))
 $(eval $(call level,springbok_denc,$(TOP),$(ABSTRACT)))
@@ -127,44 +127,60 @@ place-shard: $(SHARD)/6_place.odb build/flow/denc_shard_place.png
 synth-top: $(TOP)/1_synth.v
 gpl-top: $(TOP)/5_gpl.odb
 place-top: $(TOP)/6_place.odb build/flow/springbok_denc_place.png
-abstract-shard: $(ABSTRACT) $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib
+abstract-shard: $(ABSTRACT)
 cts-shard: $(SHARD)/7_cts.odb
 cts-top: $(TOP)/7_cts.odb
 eco-shard: $(SHARD)/8_eco.odb
 eco-top: $(TOP)/8_eco.odb
 
-# routing, fill and stream of the partition
-$(SHARD)/8_grt.odb: $(call COMMON,denc_shard) \
-                    $(call hashed,$(SHARD)/7_cts.odb flow/lib/corners.tcl flow/lib/global_route.tcl \
-                      flow/lib/report.tcl $(SDC_denc_shard) $(VARS)/denc_shard.files)
-	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/7_cts.odb SDC=$(SDC_denc_shard) \
-	  $(OPENROAD) flow/lib/global_route.tcl |& tee $(SHARD)/logs/8_grt.log
+# routing, fill and stream of one level
+define routed
+$(2)/8_grt.odb: $(call COMMON,$(1)) \
+                $(call hashed,$(2)/7_cts.odb flow/lib/corners.tcl flow/lib/global_route.tcl \
+                  flow/lib/report.tcl $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/7_cts.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/global_route.tcl |& tee $(2)/logs/8_grt.log
 
-$(SHARD)/9_route.odb: $(call COMMON,denc_shard) $(call hashed,$(SHARD)/8_grt.odb flow/lib/route.tcl)
-	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/8_grt.odb \
-	  $(OPENROAD) flow/lib/route.tcl |& tee $(SHARD)/logs/9_route.log
+$(2)/9_route.odb: $(call COMMON,$(1)) $(call hashed,$(2)/8_grt.odb flow/lib/route.tcl $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/8_grt.odb \
+	  $(OPENROAD) flow/lib/route.tcl |& tee $(2)/logs/9_route.log
 
-$(SHARD)/final.odb $(SHARD)/final.def $(SHARD)/final.png &: $(call COMMON,denc_shard) \
-    $(call hashed,$(SHARD)/9_route.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
-      $(SDC_denc_shard))
-	BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/9_route.odb SDC=$(SDC_denc_shard) \
-	  $(OPENROAD) flow/lib/final.tcl |& tee $(SHARD)/logs/final.log
+$(2)/10_eco.odb: $(call COMMON,$(1)) \
+                $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/eco_route.tcl $$(SDC_$(1)) $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/eco_route.tcl |& tee $(2)/logs/10_eco.log
 
-$(SHARD)/final.gds: $(KIT) $(call hashed,$(SHARD)/final.def flow/lib/gds.py)
-	DESIGN=denc_shard IN_DEF=$(SHARD)/final.def OUT_GDS=$@ \
-	  klayout -b -r flow/lib/gds.py |& tee $(SHARD)/logs/gds.log
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.png &: $(call COMMON,$(1)) \
+    $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
+      $$(SDC_$(1)) $(3))
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
+	  $(OPENROAD) flow/lib/final.tcl |& tee $(2)/logs/final.log
+
+$(2)/final.gds: $(KIT) $(call hashed,$(2)/final.def flow/lib/gds.py $(4))
+	DESIGN=$(1) IN_DEF=$(2)/final.def OUT_GDS=$$@ BLOCK_GDS="$(4)" BLOCK_LEF="$(5)" \
+	  klayout -b -r flow/lib/gds.py |& tee $(2)/logs/gds.log
+endef
+
+$(eval $(call routed,denc_shard,$(SHARD),,,))
+$(eval $(call routed,springbok_denc,$(TOP),$(ABSTRACT),$(SHARD)/final.gds,$(abspath $(SHARD)/denc_shard.lef)))
 
 grt-shard: $(SHARD)/8_grt.odb
 route-shard: $(SHARD)/9_route.odb
 final-shard: $(SHARD)/final.odb
 gds-shard: $(SHARD)/final.gds
+eco-route-shard: $(SHARD)/10_eco.odb
+eco-route-top: $(TOP)/10_eco.odb
+grt-top: $(TOP)/8_grt.odb
+route-top: $(TOP)/9_route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
-# early abstract of the placed partition, one corner a session
-$(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib &: \
-    $(call COMMON,denc_shard) $(call hashed,$(SHARD)/6_place.odb flow/lib/abstract.tcl $(SDC_denc_shard))
+# abstract of the routed partition, one corner a session
+$(ABSTRACT) &: $(call COMMON,denc_shard) \
+    $(call hashed,$(SHARD)/final.odb $(SHARD)/final.spef flow/lib/abstract.tcl $(SDC_denc_shard))
 	for corner in SS FF TT; do \
-	  CORNER=$$corner BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/6_place.odb SDC=$(SDC_denc_shard) \
-	    $(OPENROAD) flow/lib/abstract.tcl |& tee $(SHARD)/logs/abstract_$$corner.log || exit 1; \
+	  CORNER=$$corner BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/final.odb SPEF=$(SHARD)/final.spef \
+	    SDC=$(SDC_denc_shard) $(OPENROAD) flow/lib/abstract.tcl |& tee $(SHARD)/logs/abstract_$$corner.log || exit 1; \
 	done
 
 # floorplan and scan targets, on the placed databases unless told otherwise

@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it: o
      - medium
      - After a reset, replies in three consecutive cycles all pick cache entry 0, so later repeats miss.
      - The next victim is chosen from the valid bits as they will be after the current fill, and the pointer advances on each fill.
-     - ``test=burst`` (16 distinct misses, then 16 repeats on one lane, all hits).
+     - ``test=burst`` (as many distinct misses as the local cache holds, 12 at the CACHE_DEPTH of 12, then the same keys again on one lane, all hits).
    * - R8
      - medium
      - Five new keys in one set. The fifth returns overflow with code 0, so the uniqueness rules fail on a correct design.

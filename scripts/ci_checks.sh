@@ -53,8 +53,8 @@ top_synthesis() {
 }
 
 start hash-model python3 model/denc_model.py --check
-start shard-function signoff_run signoff/denc_shard.toml --only lock,design,bench --out "$out/denc_shard"
-start top-function signoff_run signoff/springbok_denc.toml --only lock,design,bench,mutants --out "$out/springbok_denc"
+start shard-function signoff_run signoff/denc_shard.toml --only lock,design,bench,coverage --out "$out/denc_shard"
+start top-function signoff_run signoff/springbok_denc.toml --only lock,design,bench,mutants,coverage --out "$out/springbok_denc"
 start shard-flow shard_flow
 finish
 

@@ -14,7 +14,7 @@ set corners {SS FF}
 define_corners {*}$corners
 source $kit_dir/liberty_suppressions.tcl
 foreach corner $corners {
-  foreach lib [concat [cell_libs $corner] $macro_libs $block_libs] {
+  foreach lib [concat [cell_libs $corner] $macro_libs [subst $block_libs]] {
     read_liberty -corner $corner $lib
   }
 }

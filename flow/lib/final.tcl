@@ -1,7 +1,12 @@
 source flow/lib/corners.tcl
 
 # fill every gap in the rows, without decap, whose metal can touch wires
-filler_placement [list FILLER_ASAP7_75t_$vt_primary FILLERxp5_ASAP7_75t_$vt_primary]
+# the placer needs a filler of each threshold voltage, for the implant
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supply {VDD VSS}

@@ -7,6 +7,7 @@ kit_dir = os.environ["KIT_DIR"]
 design = os.environ["DESIGN"]
 in_def = os.environ["IN_DEF"]
 out_gds = os.environ["OUT_GDS"]
+block_gds = os.environ.get("BLOCK_GDS", "").split()
 vt_flavours = ["L", "R", "SL"]
 
 # LEF paths are given whole, since the technology file counts them from
@@ -19,6 +20,7 @@ options.lefdef_config.lef_files = [
     os.path.join(lef_dir, "asap7_tech_1x_201209.lef"),
     *[os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vt_flavours],
     os.path.join(lef_dir, "fakeram_256x64.lef"),
+    *os.environ.get("BLOCK_LEF", "").split(),
 ]
 
 layout = pya.Layout()
@@ -31,6 +33,12 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in vt_flavours:
     layout.read(os.path.join(kit_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+# a hardened partition replaces its abstract, and its cells equal the kit's
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in block_gds:
+    layout.read(gds, block_options)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu

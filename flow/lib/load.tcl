@@ -14,7 +14,7 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 source $kit_dir/liberty_suppressions.tcl
-foreach lib [concat [cell_libs $corner] $macro_libs $block_libs] {
+foreach lib [concat [cell_libs $corner] $macro_libs [subst $block_libs]] {
   read_liberty $lib
 }
 

@@ -3,8 +3,8 @@ source flow/lib/load.tcl
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 if {![design_is_routed]} {

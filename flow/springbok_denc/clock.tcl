@@ -2,9 +2,17 @@
 # default resistance is more than twice that of M5
 set_wire_rc -clock -layer M5
 
+# the partitions are left off the tree and joined to it afterwards, ahead
+# of the registers by the partition's own insertion delay at SS
+set block_clock_pins [detach_macro_clocks clk]
+
 # LVT buffers, the leaves clustered at the default size
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+
+# joined once clocks are propagated, see cts.tcl
+set block_lead_ps 240
+set clock_pin_delays {}
 
 set hold_margin 10

@@ -9,8 +9,8 @@ set clock_gate_min_flops 4
 
 set top_layer M7
 
-# the partition enters as its early abstract
+# the partition enters as its abstract, one timing view a corner
 set block_lefs [list $::env(SHARD_DIR)/denc_shard.lef]
-set block_libs [list $::env(SHARD_DIR)/denc_shard_ss.lib]
+set block_libs {$::env(SHARD_DIR)/denc_shard_[string tolower $corner].lib}
 
 set place_density 0.62
