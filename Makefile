@@ -211,6 +211,8 @@ test:
 model:
 	model/run_models.sh
 
-signoff: place-shard abstract-shard place-top check-floorplan check-withdrawn
+signoff: gds-shard gds-top
+	$(MAKE) check-floorplan CHECK_STAGE=final
+	$(MAKE) check-withdrawn
 	signoff run signoff/denc_shard.toml --out build/signoff/denc_shard
 	signoff run signoff/springbok_denc.toml --out build/signoff/springbok_denc

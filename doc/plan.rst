@@ -238,6 +238,11 @@ Mode      ``clk``   ``pclk``   Held
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred by synthesis, with SE on ``scan_en``. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers and then through chain (i mod 2) of partition i / 2, and chain 16 holds the ``pclk`` domain.
 
+Clock trees
+-----------
+
+Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin is joined ahead of the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
+
 Port budgets
 ------------
 

@@ -3,17 +3,21 @@ Runs
 
 Each row is a run of the flow that decided something. Slack is at SS with 5% OCV, 10% on the typical-only macro views and 30 ps of setup uncertainty, with ideal clocks before the clock tree. Every slack that includes a macro path is an estimate. Hold, overflow and DRC are not measured before routing.
 
-=================== ========== ================= ========= ========= ======== ========== ===== ================
-Run                 Commit     Stage reached     WNS (ps)  TNS (ps)  Hold     Overflow   DRC   Area (cells)
-=================== ========== ================= ========= ========= ======== ========== ===== ================
-synth-depth         15170d4    synthesis         n/a       n/a       n/a      n/a        n/a   21,320 to 28,396
-place-1 partition   15170d4    placement         -0.4      -0.4      not run  0 (groute) n/a   26,903
-place-1 top         15170d4    placement         +9.7      0.0       not run  not run    n/a   26,551
-cts-trial partition 15170d4    clock tree        -29.3     -426.6    588 bufs not run    n/a   28,539
-place-2 partition   2fa9981    placement         +0.8      0.0       not run  not run    n/a   24,927
-place-2 top         2fa9981    placement         +9.5      0.0       not run  not run    n/a   26,532
-cts-2 partition     2fa9981+   clock tree        -15.6     -40.3     +17/+9   n/a        n/a   26,803
-route-1 partition   2fa9981+   global route      -22.0     -96.0     +24/+10  0          n/a   26,894
-=================== ========== ================= ========= ========= ======== ========== ===== ================
+=================== ========== ================= ========= ========= ========= ========== ===== ================
+Run                 Commit     Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow   DRC   Area (cells)
+=================== ========== ================= ========= ========= ========= ========== ===== ================
+synth-depth         15170d4    synthesis         n/a       n/a       n/a       n/a        n/a   21,320 to 28,396
+place-1 partition   15170d4    placement         -0.4      -0.4      not run   0 (groute) n/a   26,903
+place-1 top         15170d4    placement         +9.7      0.0       not run   not run    n/a   26,551
+cts-trial partition 15170d4    clock tree        -29.3     -426.6    588 bufs  not run    n/a   28,539
+place-2 partition   2fa9981    placement         +0.8      0.0       not run   not run    n/a   24,927
+place-2 top         2fa9981    placement         +9.5      0.0       not run   not run    n/a   26,532
+cts-2 partition     2fa9981+   clock tree        -15.6     -40.3     +17/+9    n/a        n/a   26,803
+route-1 partition   2fa9981+   global route      -22.0     -96.0     +24/+10   0          n/a   26,894
+route-2 partition   a4187c0    GDS               -24.5     -632.9    +14/+4    0          0     26,894
+signoff-1 partition a4187c0    sign-off run      -24.5     -632.8    +14/+4    0          71    26,894
+eco-1 partition     a4187c0    routed ECO        -24.5     -654.9    +19/+7    n/a        n/a   stopped
+cts-top-1 top       a4187c0    clock tree        -364.4    -61252.2  -156/-245 n/a        n/a   26,952
+=================== ========== ================= ========= ========= ========= ========== ===== ================
 
-Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.

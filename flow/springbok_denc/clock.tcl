@@ -12,7 +12,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
 
 # joined once clocks are propagated, see cts.tcl
-set block_lead_ps 240
+set block_lead_ps 219
 set clock_pin_delays {}
 
 set hold_margin 10
