@@ -213,15 +213,26 @@ test:
 model:
 	model/run_models.sh
 
-# every own check runs, then the command at each level; the target fails after the last if any failed
+# every own check runs, then the command at each level; the target fails after the last if any failed.
+# Under make -j the partition's run starts once its GDS is streamed, beside the top's flow.
 OWN_CHECKS := check-floorplan check-withdrawn check-scan-shard check-scan-top check-scan-cases \
   check-xstate check-xstate-cases check-flat-timing check-vt check-clock-tree test-sta-checks
+SIGNOFF_JOBS ?= 6
 
-signoff: gds-shard gds-top
+.PHONY: own-checks signoff-shard signoff-top
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-shard signoff-top own-checks
+
+own-checks: gds-shard gds-top
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "signoff: $$check FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final || { echo "own-checks: $$check FAIL"; status=1; }; \
 	done; \
-	signoff run signoff/denc_shard.toml --record --out build/signoff/denc_shard || status=1; \
-	signoff run signoff/springbok_denc.toml --record --out build/signoff/springbok_denc || status=1; \
 	exit $$status
+
+signoff-shard: gds-shard
+	signoff run signoff/denc_shard.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/denc_shard
+
+signoff-top: gds-top
+	signoff run signoff/springbok_denc.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/springbok_denc

@@ -239,11 +239,22 @@ module denc_lane #(
     end
   end
 
-  // invariants
+  // invariants, simulation only: they hold from the first reset on, since a
+  // simulation from a random start has no state that they can judge before it
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       hit_not_pending: assert (!hash_valid || !cache_hit || !(merge || bypass_match));
     end
   end
+`endif
 
 endmodule

@@ -85,13 +85,24 @@ module denc_local_cache #(
     end
   end
 
-  // invariants
+  // invariants, simulation only: they hold from the first reset on, since a
+  // simulation from a random start has no state that they can judge before it
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       lookup_hit_unique: assert ((lookup_match & (lookup_match - 1'b1)) == '0);
       fill_hash_new: assert (!fill_valid || fill_match == '0);
       victim_one_hot: assert (victim != '0 && (victim & (victim - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule

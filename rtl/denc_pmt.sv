@@ -170,9 +170,19 @@ module denc_pmt (
     lreq_pmt <= issue_idx;
   end
 
-  // invariants
+  // invariants, simulation only: they hold from the first reset on, since a
+  // simulation from a random start has no state that they can judge before it
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       pmt_match_unique: assert ((match & (match - 1'b1)) == '0);
       issue_unique: assert ((issue_onehot & (issue_onehot - 1'b1)) == '0);
       pmt_no_overflow: assert (!alloc || (lookup_valid && free_onehot != '0));
@@ -180,5 +190,6 @@ module denc_pmt (
       refused_entry_issued: assert (!refused_valid || (entry_valid[refused_pmt] && entry_issued[refused_pmt]));
     end
   end
+`endif
 
 endmodule

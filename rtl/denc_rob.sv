@@ -111,11 +111,22 @@ module denc_rob (
     code_overflow <= retire && entry_overflow[head];
   end
 
-  // invariants
+  // invariants, simulation only: they hold from the first reset on, since a
+  // simulation from a random start has no state that they can judge before it
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       rob_no_overflow: assert (!write_valid || (free_count != 6'd0 && !entry_waiting[tail] && !entry_done[tail]));
     end
   end
+`endif
 
 endmodule

@@ -411,9 +411,19 @@ module denc_shard_table (
   assign srsp_overflow = head.overflow;
   assign srsp_pmt = head.pmt;
 
-  // checks
+  // invariants, simulation only: they hold from the first reset on, since a
+  // simulation from a random start has no state that they can judge before it
+`ifndef SYNTHESIS
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       hit_unique: assert (!lookup_valid || ((hit_way & (hit_way - 4'd1)) == 4'd0));
       claim_unwritten: assert (!lookup_valid || ((stored_valid & claimed) == 4'd0));
       ways_in_order: assert (!lookup_valid || (taken == 4'b0000) || (taken == 4'b0001) || (taken == 4'b0011) || (taken == 4'b0111) || (taken == 4'b1111));
@@ -428,5 +438,6 @@ module denc_shard_table (
       sweep_idle: assert (!sweep_start || (queue_empty && !request_valid && !lookup_valid && !result_valid && !insert_valid && !head_valid));
     end
   end
+`endif
 
 endmodule
