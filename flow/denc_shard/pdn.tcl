@@ -3,13 +3,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M8
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 
 # M6 and M8 both run east-west, so each M8 strap lies in a gap between M6
 # pairs and is joined by stacks from the M5 straps; M7 keeps only the stack
-# pads, on its tracks
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 3.292
+# pads, on its tracks. A stack's M6 pad is as tall as the M8 strap is wide,
+# and M6 may be at most 640 nm tall, so the straps are 600 nm wide.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 5.4 -offset 3.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,3 +25,4 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.308} -ongrid M7

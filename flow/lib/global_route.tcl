@@ -31,7 +31,7 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 report_route groute
 
 # repair on the routed estimate, then reroute what moved
-repair_design -max_utilization 75
+repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 repair_timing -setup -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75
 global_route -start_incremental

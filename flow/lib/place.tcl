@@ -9,13 +9,18 @@ set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
 # tie cells beside their loads, then slew, load and fanout
 repair_tie_fanout -separation 1 $tie_low_cell/L
 repair_tie_fanout -separation 1 $tie_high_cell/H
+# a buffer beside every port, so that no port meets logic; scan_en and
+# test_mode are buffered too, with their case analysis lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+read_sdc_strict $::env(SDC)
 estimate_parasitics -placement
-repair_design -max_utilization 75
+repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 
 # the SDC holds scan_en and test_mode by case analysis, but they switch in
 # shift, so their nets are repaired once more with the case analysis lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_utilization 75
+repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 read_sdc_strict $::env(SDC)
 global_connect
 

@@ -134,6 +134,55 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 build_block_trunk $block_pins clk 219
 
+# the crossbar's reply registers capture the partitions' outputs, which
+# arrive late, and launch into the spine with over 300 ps to spare, so the
+# clock of each leaf group of them passes two buffers placed beside it
+proc delay_register_clocks {pattern master count} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [string match $pattern [$inst getName]]} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  set index 0
+  dict for {net_name iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+    }
+    set x [expr {$sum_x / [llength $iterms]}]
+    set y [expr {$sum_y / [llength $iterms]}]
+    set net [$block findNet $net_name]
+    for {set step 0} {$step < $count} {incr step} {
+      set net [trunk_buffer clkskew_${index}_$step $master $net $x $y]
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set arrivals {}
+  dict for {net_name iterms} $groups {
+    foreach iterm $iterms {
+      lappend arrivals [clock_arrival [[$iterm getInst] getName]/CLK]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts "cts: [llength $arrivals] registers $pattern in $index groups, clock at\
+    [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
+}
+
+delay_register_clocks u_reply_xbar/lrsp_* BUFx4_ASAP7_75t_L 2
+
 set clock_pin_delays {}
 
 set hold_margin 10

@@ -6,8 +6,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 
-# M8 where no partition lies, M9 over the whole die
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.292
+# M8 where no partition lies, M9 over the whole die; M8 is 600 nm wide
+# since a stack's M6 pad is as tall as it, and M6 may be at most 640 nm tall
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
