@@ -898,6 +898,55 @@ module springbok_denc_tb;
                      lane, gap + 1, result_latency(lane, 0), result_latency(lane, 1), bound));
   endtask
 
+  // Three new keys from other lanes into a shard just ahead of the lane's request hold the shard's request
+  // flop for two cycles (the drain stall), so that reply comes two cycles late and meets a later one.
+  localparam int HELD_KEYS = 48;
+  logic [63:0] held_keys [0:7][0:HELD_KEYS-1];
+  int held_used [0:7];
+
+  function automatic logic [63:0] held_key(input int shard);
+    held_used[shard] = (held_used[shard] + 1) % HELD_KEYS;
+    return held_keys[shard][held_used[shard]];
+  endfunction
+
+  // a lone reply from shard p - 1 sets the lane's pointer to p, so shard p - 1 loses to shard p - 1 + distance
+  // and then waits beside the winner's successor and shard p - 2
+  task automatic reply_order(input int lane, input int pointer, input int distance);
+    int behind;
+    int further_behind;
+    int winner;
+    int start;
+    behind = (pointer + 7) % 8;
+    further_behind = (pointer + 6) % 8;
+    winner = (behind + distance) % 8;
+    start = edge_now() + 2;
+    send_timed(lane, held_key(behind), 0, start);
+    for (int k = 0; k < 3; k++) begin
+      send_timed((lane + 1 + k) % LANES, random_key_in_shard(behind), 0, start + 2 + k);
+      send_timed((lane + 4 + k) % LANES, random_key_in_shard(further_behind), 0, start + 3 + k);
+    end
+    send_timed(lane, held_key(behind), 0, start + 5);
+    send_timed(lane, held_key(further_behind), 0, start + 6);
+    send_timed(lane, held_key(winner), 0, start + 7);
+    send_timed(lane, held_key((winner + 1) % 8), 0, start + 8);
+    wait_idle(100);
+  endtask
+
+  task automatic reply_orders();
+    for (int shard = 0; shard < 8; shard++) begin
+      held_used[shard] = 0;
+      for (int k = 0; k < HELD_KEYS; k++) begin
+        held_keys[shard][k] = random_key_in_shard(shard);
+        send((shard + k) % LANES, held_keys[shard][k]);
+      end
+    end
+    wait_idle(1000);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int pointer = 0; pointer < 8; pointer++)
+        for (int distance = 1; distance <= 5; distance++)
+          reply_order(lane, pointer, distance);
+  endtask
+
   task automatic test_collide();
     logic [63:0] key;
     logic [63:0] other [0:1];
@@ -1025,6 +1074,9 @@ module springbok_denc_tb;
         expect_result(lane, 0, lane_key[lane], 0, 1);
       end
     end
+
+    // several shards reply to one lane in one cycle
+    reply_orders();
     check_counters(-1);
   endtask
 
@@ -2391,7 +2443,7 @@ module springbok_denc_tb;
       cycle_limit = 70000;
     if (run_index == 11)
       cycle_limit = 40000;
-    if (run_index == 5 || run_index == 7)
+    if (run_index == 3 || run_index == 5 || run_index == 7)
       cycle_limit = 25000;
 
     // both resets from time zero, longer than their minimums
