@@ -1089,7 +1089,10 @@ module springbok_denc_tb;
     int hit_set;
     int lane;
     int helper;
+    int reader;
     int shard;
+    int spacing;
+    int start;
 
     // review R4: two and three inserts to one set back to back, each group followed by a hit in the shard
     for (int count = 2; count <= 3; count++)
@@ -1160,6 +1163,44 @@ module springbok_denc_tb;
       for (int k = 0; k < 3; k++)
         expect_result((variant + k) % 4, 0, new_keys[k], 1, 0);
       expect_result(4 + (variant + 1) % 4, 0, hit_key, 0, 0);
+    end
+
+    // review R4: four new keys fill an empty set of every shard, one to three cycles apart, each looked up
+    // from a second lane while its insert may still be unwritten, then a fifth key and lookups from a third
+    for (int variant = 0; variant < 24; variant++) begin
+      shard = variant % 8;
+      spacing = 1 + variant / 8;
+      lane = (shard + spacing) % LANES;
+      helper = (lane + 3) % LANES;
+      reader = (lane + 5) % LANES;
+      set_number = claim_set_in_shard(shard);
+      start = edge_now() + 2;
+      for (int k = 0; k < 4; k++) begin
+        new_keys[k] = key_in_set(set_number);
+        send_timed(lane, new_keys[k], 0, start + k * spacing);
+        send_timed(helper, new_keys[k], 0, start + (spacing == 1 ? 4 + k : k * spacing + 1));
+      end
+      extra_key = key_in_set(set_number);
+      send_timed(lane, extra_key, 0, start + 4 * spacing + 4);
+      wait_idle(200);
+      for (int k = 0; k < 4; k++) begin
+        expect_result(lane, 4 - k, new_keys[k], 1, 0);
+        expect_result(helper, 3 - k, new_keys[k], 0, 0);
+        if (result_code(lane, 4 - k) != set_number * 4 + k || result_code(helper, 3 - k) != set_number * 4 + k)
+          fail($sformatf("shard %0d set %0d: new key %0d, %0d cycles apart, has code %h on lane %0d and %h on lane %0d",
+                         shard, set_number % 256, k, spacing, result_code(lane, 4 - k), lane,
+                         result_code(helper, 3 - k), helper));
+      end
+      expect_result(lane, 0, extra_key, 0, 1);
+      for (int k = 0; k < 4; k++)
+        send(reader, new_keys[k]);
+      send(reader, extra_key);
+      wait_idle(200);
+      for (int k = 0; k < 4; k++)
+        if (result_code(reader, 4 - k) != set_number * 4 + k)
+          fail($sformatf("shard %0d set %0d: key %0d later returns code %h on lane %0d, expected way %0d",
+                         shard, set_number % 256, k, result_code(reader, 4 - k), reader, k));
+      expect_result(reader, 0, extra_key, 0, 1);
     end
 
     // keys into many sets at once, then looked up from other lanes
