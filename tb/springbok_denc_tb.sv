@@ -898,6 +898,55 @@ module springbok_denc_tb;
                      lane, gap + 1, result_latency(lane, 0), result_latency(lane, 1), bound));
   endtask
 
+  // Three new keys from other lanes into a shard just ahead of the lane's request hold the shard's request
+  // flop for two cycles (the drain stall), so that reply comes two cycles late and meets a later one.
+  localparam int HELD_KEYS = 48;
+  logic [63:0] held_keys [0:7][0:HELD_KEYS-1];
+  int held_used [0:7];
+
+  function automatic logic [63:0] held_key(input int shard);
+    held_used[shard] = (held_used[shard] + 1) % HELD_KEYS;
+    return held_keys[shard][held_used[shard]];
+  endfunction
+
+  // a lone reply from shard p - 1 sets the lane's pointer to p, so shard p - 1 loses to shard p - 1 + distance
+  // and then waits beside the winner's successor and shard p - 2
+  task automatic reply_order(input int lane, input int pointer, input int distance);
+    int behind;
+    int further_behind;
+    int winner;
+    int start;
+    behind = (pointer + 7) % 8;
+    further_behind = (pointer + 6) % 8;
+    winner = (behind + distance) % 8;
+    start = edge_now() + 2;
+    send_timed(lane, held_key(behind), 0, start);
+    for (int k = 0; k < 3; k++) begin
+      send_timed((lane + 1 + k) % LANES, random_key_in_shard(behind), 0, start + 2 + k);
+      send_timed((lane + 4 + k) % LANES, random_key_in_shard(further_behind), 0, start + 3 + k);
+    end
+    send_timed(lane, held_key(behind), 0, start + 5);
+    send_timed(lane, held_key(further_behind), 0, start + 6);
+    send_timed(lane, held_key(winner), 0, start + 7);
+    send_timed(lane, held_key((winner + 1) % 8), 0, start + 8);
+    wait_idle(100);
+  endtask
+
+  task automatic reply_orders();
+    for (int shard = 0; shard < 8; shard++) begin
+      held_used[shard] = 0;
+      for (int k = 0; k < HELD_KEYS; k++) begin
+        held_keys[shard][k] = random_key_in_shard(shard);
+        send((shard + k) % LANES, held_keys[shard][k]);
+      end
+    end
+    wait_idle(1000);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int pointer = 0; pointer < 8; pointer++)
+        for (int distance = 1; distance <= 5; distance++)
+          reply_order(lane, pointer, distance);
+  endtask
+
   task automatic test_collide();
     logic [63:0] key;
     logic [63:0] other [0:1];
@@ -1025,6 +1074,9 @@ module springbok_denc_tb;
         expect_result(lane, 0, lane_key[lane], 0, 1);
       end
     end
+
+    // several shards reply to one lane in one cycle
+    reply_orders();
     check_counters(-1);
   endtask
 
@@ -1037,7 +1089,10 @@ module springbok_denc_tb;
     int hit_set;
     int lane;
     int helper;
+    int reader;
     int shard;
+    int spacing;
+    int start;
 
     // review R4: two and three inserts to one set back to back, each group followed by a hit in the shard
     for (int count = 2; count <= 3; count++)
@@ -1108,6 +1163,44 @@ module springbok_denc_tb;
       for (int k = 0; k < 3; k++)
         expect_result((variant + k) % 4, 0, new_keys[k], 1, 0);
       expect_result(4 + (variant + 1) % 4, 0, hit_key, 0, 0);
+    end
+
+    // review R4: four new keys fill an empty set of every shard, one to three cycles apart, each looked up
+    // from a second lane while its insert may still be unwritten, then a fifth key and lookups from a third
+    for (int variant = 0; variant < 24; variant++) begin
+      shard = variant % 8;
+      spacing = 1 + variant / 8;
+      lane = (shard + spacing) % LANES;
+      helper = (lane + 3) % LANES;
+      reader = (lane + 5) % LANES;
+      set_number = claim_set_in_shard(shard);
+      start = edge_now() + 2;
+      for (int k = 0; k < 4; k++) begin
+        new_keys[k] = key_in_set(set_number);
+        send_timed(lane, new_keys[k], 0, start + k * spacing);
+        send_timed(helper, new_keys[k], 0, start + (spacing == 1 ? 4 + k : k * spacing + 1));
+      end
+      extra_key = key_in_set(set_number);
+      send_timed(lane, extra_key, 0, start + 4 * spacing + 4);
+      wait_idle(200);
+      for (int k = 0; k < 4; k++) begin
+        expect_result(lane, 4 - k, new_keys[k], 1, 0);
+        expect_result(helper, 3 - k, new_keys[k], 0, 0);
+        if (result_code(lane, 4 - k) != set_number * 4 + k || result_code(helper, 3 - k) != set_number * 4 + k)
+          fail($sformatf("shard %0d set %0d: new key %0d, %0d cycles apart, has code %h on lane %0d and %h on lane %0d",
+                         shard, set_number % 256, k, spacing, result_code(lane, 4 - k), lane,
+                         result_code(helper, 3 - k), helper));
+      end
+      expect_result(lane, 0, extra_key, 0, 1);
+      for (int k = 0; k < 4; k++)
+        send(reader, new_keys[k]);
+      send(reader, extra_key);
+      wait_idle(200);
+      for (int k = 0; k < 4; k++)
+        if (result_code(reader, 4 - k) != set_number * 4 + k)
+          fail($sformatf("shard %0d set %0d: key %0d later returns code %h on lane %0d, expected way %0d",
+                         shard, set_number % 256, k, result_code(reader, 4 - k), reader, k));
+      expect_result(reader, 0, extra_key, 0, 1);
     end
 
     // keys into many sets at once, then looked up from other lanes
@@ -2391,7 +2484,7 @@ module springbok_denc_tb;
       cycle_limit = 70000;
     if (run_index == 11)
       cycle_limit = 40000;
-    if (run_index == 5 || run_index == 7)
+    if (run_index == 3 || run_index == 5 || run_index == 7)
       cycle_limit = 25000;
 
     // both resets from time zero, longer than their minimums
