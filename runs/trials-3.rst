@@ -1,7 +1,7 @@
 Grid, port buffer and useful-skew trials
 ========================================
 
-Four changes for the next rebuild were tried on cached databases, each from the stage that it changes, outside make, into scratch folders, on 1 to 3 threads beside the clean rebuild of rebuild-1. None of these databases is a result of the project. The flow files of the next commit take the variants named as taken below.
+Four changes for the next rebuild were tried on cached databases, each from the stage that it changes, outside make, into scratch folders, on 1 to 3 threads beside the clean rebuild of rebuild-1. None of these databases is a result of the project. The flow now takes the variants named as taken below.
 
 Partition grid
 --------------
