@@ -26,6 +26,8 @@ signoff-top-1 top   037f8fe    sign-off run      -50.8     -829.6    +18/+2    0
 trials-3 ports part 56fb0d6+   global route      -28.9     -257.2    +10/+10   0          n/a   n/a
 trials-3 grid part  56fb0d6+   global route      -27.8     -201.0    +10/+10   0          n/a   n/a
 trials-3 skew top   56fb0d6+   clock tree        0.0       0.0       +17/+10   n/a        n/a   n/a
+rebuild-1 partition 56fb0d6    sign-off run      -26.3     -2956.3   +20/+5    0          70    26,853
+rebuild-1 top       56fb0d6    sign-off run      -23.6     -525.5    -7/-3     0          841   29,970
 =================== ========== ================= ========= ========= ========= ========== ===== ================
 
-Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.

@@ -31,16 +31,16 @@ Port buffers
 
 The partition's placement now buffers every port, scan_en and test_mode included, before repair, and repair_design keeps a 15% slew margin (10% on capacitance) at placement and global route. Run from the cached global placement with grid c:
 
-=================== =============== =================
-Stage (SS, ps)      rebuild-1       port buffers
-=================== =============== =================
-Placement WNS/TNS   +0.8 / 0.0      -1.2 / -6.6
-Clock tree, repaired -9.5 / -27.5   -17.8 / -124.6
-Global route        -22.5 / -66.9   -28.9 / -257.2
-Ports not buffered  173 (final)     0 (placement)
-=================== =============== =================
+===================== =============== =================
+Stage (SS, ps)        rebuild-1       port buffers
+===================== =============== =================
+Placement WNS/TNS     +0.8 / 0.0      -1.2 / -6.6
+Clock tree, repaired  -9.5 / -27.5    -17.8 / -124.6
+Global route          -22.5 / -66.9   -28.9 / -257.2
+Ports not buffered    171 (final)     0 (placement)
+===================== =============== =================
 
-The buffers cost about 6 ps at global route, on the same paths as before. It is taken, because the sign-off command fails every port that meets logic with no buffer (60 in rebuild-1). A setup margin of 20 ps with every violating endpoint repaired (``-setup_margin 20 -repair_tns 100``) at global route changed WNS by 0.1 ps and made TNS worse (-193.8 against -66.9 ps), so it is not taken. The worst path at every stage is the PMT's merge compare (``u_lane/hash_q`` through ``u_pmt/merge`` and ``bypass_match`` to the ROB's code register), seven gates of 60 to 110 ps. Synthesis with ``abc -D 700`` gave a netlist of exactly the same 22,929 cells, so the mapping's delay target does not bind. That path needs a change in the RTL.
+A port counts as not buffered here when its net reaches anything but one buffer; the sign-off command fails the 60 of rebuild-1's 171 that meet logic. The buffers cost about 6 ps at global route, on the same paths as before. It is taken, because the sign-off command fails every port that meets logic with no buffer (60 in rebuild-1). A setup margin of 20 ps with every violating endpoint repaired (``-setup_margin 20 -repair_tns 100``) at global route changed WNS by 0.1 ps and made TNS worse (-193.8 against -66.9 ps), so it is not taken. The worst path at every stage is the PMT's merge compare (``u_lane/hash_q`` through ``u_pmt/merge`` and ``bypass_match`` to the ROB's code register), seven gates of 60 to 110 ps. Synthesis with ``abc -D 700`` gave a netlist of exactly the same 22,929 cells, so the mapping's delay target does not bind. That path needs a change in the RTL.
 
 Useful skew at the top
 ----------------------

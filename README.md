@@ -6,47 +6,51 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and a whole `signoff run` has been made at both levels in both modes at SS, TT and FF. Every miss is a row in signoff/pending with its figure and cause.
+The design is **not signed off**. `make signoff` has been run from a clean checkout of commit 56fb0d6 (runs/rebuild-1.rst): both levels were built to GDS by make, every own check ran on the final databases, and the sign-off command ran in full at both levels in both modes at SS, TT and FF, with `--record`. Every miss is a row in signoff/pending with its figure and cause. The checks of `make test` pass in CI on a clean clone of this landing.
 
-- Partition `denc_shard` (runs/signoff-2.rst, recorded in runs/signoff.csv): 23 checks pass, among them gate-level simulation, equivalence, crossings, LVS by metal tracing, mutants (90%) and coverage (100%). Four stay open: setup misses by 24.5 ps at SS, 24 pins are over the slew limit and 62 ports have no buffer, static IR drop is 7.1% against 1%, and the deck finds 71 markers of one M6 width rule.
-- Top `springbok_denc` (runs/route-top-1.rst, runs/signoff-top-1.rst): routed with no router violations, and its GDS holds the partition's. 19 checks pass, among them LVS by metal tracing, IR drop, placement, grid, routing, power, corners, mutants and coverage; structure, crossings, equivalence and the RTL comparison pass after the configuration was corrected, each rerun alone. Open: setup misses by 50.8 ps at SS on the reply paths out of the partitions, 14 pins over the slew limit and 74 ports with no buffer, one port register 51.0 ps from the mean clock arrival and 28 clock pins over the slew limit at TT, 836 markers of M6.W.2 in the sampled windows, gate-level simulation (the partition's RTL assertions fire before its reset arrives), and levels, since the partition is not signed off.
+- Partition `denc_shard`: 23 checks pass, among them gate-level simulation, equivalence, crossings, LVS by metal tracing, mutants (90%) and coverage (100%). Four stay open: setup misses by 26.3 ps at SS on the PMT's merge compare, 18 pins are over the slew limit and 60 ports have no buffer, static IR drop is 7.07% against 1%, and the deck finds 70 markers of M6.W.2.
+- Top `springbok_denc`: routed by make with no router violations, its GDS holding the partition's. 23 checks pass, among them gate-level simulation, LVS by metal tracing, IR drop (1.39%), equivalence, crossings, mutants (100%), coverage and the goals. The verdict was FAIL only because the gate-level simulation's pending row no longer matched a miss, and the row is removed. Open: setup misses by 23.6 ps at SS on the reply paths out of the partitions, hold by 7.4 ps at SS at scan_in[5] and by 2.8 ps at FF, 21 pins over the slew limit and 71 ports with no buffer, one port register 61.2 ps from the mean clock arrival and 40 clock pins over the slew limit at TT, 841 markers of M6.W.2 in the sampled windows, and levels, since the partition is not signed off.
 
-RTL freeze: the RTL is frozen at commit 153f680, the last commit that changed rtl/, and every database of this landing was built from it. From here an RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+RTL freeze: the RTL was frozen at commit 153f680. One change has been made since, at 56fb0d6, which arms the partition's simulation invariants at its first reset, because the top's gate-level simulation failed on them (runs/signoff-top-1.rst). It sits inside `ifndef SYNTHESIS` and adds no logic (the partition synthesized to 22,929 cells, against 22,931 before), and gate-level simulation now passes at the top. Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+
+Changes after the clean rebuild, tried only to global route or the clock tree on cached databases (runs/trials-3.rst), are in the flow of commit 5c93bd7 and later, and no routed database has been built with them yet:
+- The partition's grid has M8 straps 0.6 um wide at 5.4 um, M5 straps at 2.7 um and stacks from the macros' M5 straps to M8. The 1.6 um M8 straps made every via stack's M6 pad 1.6 um tall, the cause of every M6.W.2 marker at both levels. The estimated drop of the partition falls from 5.45% to 0.75% with it. The top's M8 straps take the same size.
+- Every port is buffered at placement, and slew is repaired with a 15% margin, at about 6 ps of setup at global route.
+- The top's reply registers (`u_reply_xbar/lrsp_*`), where every failing top endpoint lies, get their clock through two delay buffers a leaf group. The paths out of them have over 321 ps to spare.
 
 Open items besides the sign-off misses:
-- The top's setup miss is on the reply paths out of the partitions: the crossbar's reply registers sit at the early end of the top's 99 ps register spread, and the partitions' registers lag the top's mean by 14 to 39 ps once routed (runs/route-top-1.rst). The next round moves those registers' clock pins later and balances the trunk on routed parasitics. The top's insertion delay is 442 to 541 ps at SS, over the plan's 350 ps target, because the partitions' trunk from the south-edge clock port cannot reach them sooner (review row C1).
-- The RTL assertions in rtl/denc_rob.sv, rtl/denc_pmt.sv, rtl/denc_lane.sv, rtl/denc_local_cache.sv and rtl/denc_shard_table.sv are gated by the reset pin only. The top's gate-level simulation runs the partition as RTL from a random start, and the partition's reset comes through the top's synchronizer, so they fire before the reset arrives. Arming them at the first reset, inside `ifndef SYNTHESIS`, was tried: the top's netlist came out the same, but the partition's synthesized netlist changed, so the fix waits for the partition's next rebuild.
-- The top's mutant run passes its bar but leaves one survivor (a constant bit inverted in the pointer read of lane 6's reply arbiter copy), and a second draw (`--seed 2`) leaves two (a stuck claimed-way bit in partition 0 and a term of partition 0's arbiter copy). The bench does not yet check the reply arbiters' round-robin order closely enough to catch them; each needs a better test.
-- The routed ECO stage (`make eco-route-shard`) now routes the whole partition again and converges, but its trial with port buffers lost setup (runs/eco-2.rst), so the final database does not take it. The partition's ports must be buffered at placement.
-- `make signoff` has not been run from a clean checkout. The stages of this landing were run by make, or, where make's targets had gone stale in the cache, by the same recipes' commands (runs/cts-top-2.rst).
+- The partition's setup miss is a logic-depth problem: the path from the hash register through the PMT's merge compare and bypass match into the ROB's code register has seven gates of 60 to 110 ps. Repair with a margin and a tighter mapping target did not move it. It needs an RTL change, which the freeze allows with this report as its reason.
+- The top's insertion delay is 447 to 543 ps at SS, over the plan's 350 ps target, and its registers spread 95.9 ps against 80, because the partitions' trunk from the south-edge clock port cannot reach them sooner and the register tree is held back to match it (review row C1). The reply registers' delay buffers will widen the spread that the own check reads.
+- The top's mutant run passes. At the default seed every mutant is caught or proved equivalent. At `--seed 2` one survives: a stuck claimed-way bit in partition 0, which changes no port, because ways fill in order and the drain stall writes way 0 before any read can see way 1 in the insert buffer. The check treats the macros' read data as free, so its proof stays undecided. No port-level test can catch it, and it stays listed.
+- The routed ECO stage (`make eco-route-shard`) routes the whole partition again and converges, but is not taken by the final stage (runs/eco-2.rst).
 - The top's own logic is 23,231 cells against an estimate of 14,000. The locked partition limit sets `cells` to 46,000, twice the specification's estimate of 23,000, so its size check is looser than the specification's figure (own pending row `partition_cells_limit`).
 
-Figures come from the databases of the partition built with the flow of commit a4187c0 and of the top built with the flow of commit 037f8fe, and from the sign-off command's and the own checks' runs on them.
+Figures come from the clean rebuild of commit 56fb0d6 (runs/rebuild-1.rst) and from the sign-off command's and the own checks' runs on it, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | WNS -24.5 ps, TNS -632.8 ps at SS; +76.2 ps at TT (estimate, typical-only macro views) | runs/signoff-2.rst |
-| Hold, partition, routed | slack not negative at SS and FF | +14.3 ps SS, +4.3 ps FF | runs/signoff-2.rst |
-| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | WNS -50.8 ps, TNS -829.6 ps at SS (partitions by their Liberty views) | runs/signoff-top-1.rst |
-| Hold, top, routed | slack not negative at SS and FF | +17.9 ps SS, +2.4 ps FF | runs/route-top-1.rst |
-| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | setup -56.4 ps at SS in func (-24.5 ps inside the partition); hold +6.9 ps SS, +2.4 ps FF; shift passes | `make check-flat-timing`, runs/signoff-top-1.rst |
+| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | WNS -26.3 ps, TNS -2,956 ps at SS (226 of 7,983 endpoints); +79.8 ps at TT (estimate, typical-only macro views) | runs/rebuild-1.rst |
+| Hold, partition, routed | slack not negative at SS and FF | +19.8 ps SS, +5.1 ps FF | runs/rebuild-1.rst |
+| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | WNS -23.6 ps, TNS -525.5 ps at SS (69 of 9,710 endpoints; partitions by their Liberty views) | runs/rebuild-1.rst |
+| Hold, top, routed | slack not negative at SS and FF | -7.4 ps SS (scan_in[5]), -2.8 ps FF (4 endpoints) | runs/rebuild-1.rst |
+| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | setup -30.4 ps at SS in func (-26.3 ps inside the partition); hold -28.1 ps SS, -6.3 ps FF, from scan_in[5]; shift setup passes | `make check-flat-timing`, runs/rebuild-1.rst |
 | Hit keys per cycle | at least 8 | 8.000 | bench `test=workload` |
 | Miss keys per cycle | at least 4 | 4.778 | bench `test=workload` |
 | Hit latency | at most 7 cycles | 7 | bench `test=latency` |
 | Miss latency | at most 18 cycles | 17 | bench `test=latency` |
-| Partition size | about 23,000 cells | 22,931 cells synthesized (`CACHE_DEPTH` 12), 26,894 routed | runs/synth-depth.rst, runs/signoff-2.rst |
-| Top size | about 14,000 cells (ceiling 28,000) | 23,231 cells synthesized, 29,778 routed; 244,930 standard cells flat | runs/synth-depth.rst, `make check-vt` |
+| Partition size | about 23,000 cells | 22,929 cells synthesized (`CACHE_DEPTH` 12), 26,853 placed and routed | runs/synth-depth.rst, runs/rebuild-1.rst |
+| Top size | about 14,000 cells (ceiling 28,000) | 23,231 cells synthesized, 29,970 routed; 244,794 standard cells flat | runs/synth-depth.rst, `make check-vt` |
 | Partition utilization | 53% at the floorplan | 53.0% at the floorplan, 57.5% routed | `make check-floorplan CHECK_STAGE=final` |
-| SLVT share | at most 25% of cells | 1.7% partition, 1.4% top, 1.7% flat | `make check-vt` |
+| SLVT share | at most 25% of cells | 1.1% partition, 1.7% top, 1.1% flat | `make check-vt`, runs/rebuild-1.rst |
 | Partition outline | rectangle at most 2:1 | 97.0 by 122.9 um die (1.27:1) | `make check-floorplan CHECK_STAGE=final` |
 | Top outline | about 1.4:1, channels at most 12 um | 438.9 by 321.0 um (1.37:1), channels 11.9 um, spine 60.2 um | `make check-floorplan CHECK_STAGE=final` |
-| Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | skew 49.4 ps, insertion 219.8 to 269.2 ps | `make check-clock-tree` |
-| Clock tree, top | skew at most 80 ps, insertion at most 350 ps, partitions within 50 ps | skew 98.7 ps and insertion 442.1 to 540.9 ps (both open); partitions 14 to 39 ps off | `make check-clock-tree`, runs/route-top-1.rst |
+| Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | skew 51.1 ps, insertion 218.5 to 269.6 ps | `make check-clock-tree`, runs/rebuild-1.rst |
+| Clock tree, top | skew at most 80 ps, insertion at most 350 ps, partitions within 50 ps | skew 95.9 ps and insertion 446.9 to 542.8 ps (both open); partitions 4.4 to 22.4 ps off | `make check-clock-tree`, runs/rebuild-1.rst |
 | Scan chains | every chain shifts | partition 2 chains (1,931 and 1,930 flops); top 17 chains, 34,950 flops with the partitions | `make check-scan-shard check-scan-top` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `make check-xstate` |
-| Static IR drop | 1% partition, 2% top | 7.09% partition (open); top passes | runs/signoff-2.rst, runs/signoff-top-1.rst |
-| DRC and LVS | no class beyond a stock block's | partition: 71 markers of M6.W.2 (open), LVS passes by metal tracing; top: 836 markers of M6.W.2 in 291 of 1,452 windows (open), LVS passes by metal tracing | runs/signoff-2.rst, runs/signoff-top-1.rst |
-| Coverage | 90% of lines and branches | 100% lines, 99.2% branches at the top; 100% and 100% in the partition | CI |
+| Static IR drop | 1% partition, 2% top | 7.07% partition (open; 0.75% estimated for the grid of 5c93bd7, runs/trials-3.rst); 1.39% top | runs/rebuild-1.rst |
+| DRC and LVS | no class beyond a stock block's | partition: 70 markers of M6.W.2 (open), LVS passes by metal tracing; top: 841 markers of M6.W.2 in 291 of 1,452 windows (open; the grid of 5c93bd7 leaves no M6 pad taller than 640 nm), LVS passes by metal tracing | runs/rebuild-1.rst |
+| Coverage | 90% of lines and branches | 100% lines, 99.2% branches at the top; 100% and 100% in the partition | CI, runs/rebuild-1.rst |
 | Withdrawn macro | no netlist contains `fakeram_256x128` | none in the synthesized, scan and final netlists of both levels | `make check-withdrawn` |
 
 ## Using it
@@ -60,9 +64,9 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make model` | The two Murphi models of the protocols (outside CI). |
 | `make gds-shard`, `make gds-top` | A level through the clock tree, global and detailed routing, fill, extraction and GDS. The top takes the routed partition's LEF and Liberty views (`make abstract-shard`, one corner a session) and its GDS. |
 | `make eco-route-shard` | The routed ECO stage on the partition: repair on the extracted database, then the whole partition routed again (not taken by the final stage). |
-| `make signoff` | Both levels to GDS, then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. It has not been run from a clean checkout yet. |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 THREADS=12 SIGNOFF_JOBS=6 signoff` it took 4 h 40 min (runs/rebuild-1.rst). |
 
-The databases of this landing were routed with `THREADS=8`, and a run repeats exactly only at the same thread count. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
+The databases of this landing were built with `THREADS=12`, and a run repeats exactly only at the same thread count. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
 ## Protocol models
 
