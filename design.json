@@ -2,6 +2,7 @@
   "top": "springbok_denc",
   "files": [
     "rtl/denc_hash_pkg.sv",
+    "rtl/denc_clock_gate.sv",
     "rtl/denc_hash.sv",
     "rtl/denc_local_cache.sv",
     "rtl/denc_pmt.sv",

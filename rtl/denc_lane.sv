@@ -3,6 +3,7 @@ module denc_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // keys
   input  logic        key_valid,
@@ -53,6 +54,7 @@ module denc_lane #(
   logic        rsp_overflow_q;
   logic [3:0]  rsp_pmt_q;
   logic [15:0] rsp_onehot_q;
+  logic        rsp_clk;
 
   logic        refused_q;
   logic [2:0]  refused_shard_q;
@@ -126,13 +128,19 @@ module denc_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lrsp_valid) begin
-      rsp_code_q <= lrsp_code;
-      rsp_first_q <= lrsp_first;
-      rsp_overflow_q <= lrsp_overflow;
-      rsp_pmt_q <= lrsp_pmt;
-    end
+  // the reply data is clocked only in a cycle with a reply
+  denc_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (lrsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_code_q <= lrsp_code;
+    rsp_first_q <= lrsp_first;
+    rsp_overflow_q <= lrsp_overflow;
+    rsp_pmt_q <= lrsp_pmt;
   end
 
   // refusal register

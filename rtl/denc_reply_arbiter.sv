@@ -4,6 +4,7 @@ module denc_reply_arbiter (
   input  logic [7:0]  head_valid,
   input  logic [23:0] head_lane,
   output logic [7:0]  grant,
+  output logic [63:0] lane_grant,
   output logic [23:0] pointer
 );
 
@@ -43,6 +44,7 @@ module denc_reply_arbiter (
     grant = 8'd0;
     for (int d = 0; d < 8; d++) begin
       grant = grant | winner[d];
+      lane_grant[8*d +: 8] = winner[d];
     end
   end
 

@@ -18,23 +18,26 @@ module denc_reply_xbar (
   output logic [7:0][3:0]  lrsp_pmt
 );
 
+  logic [63:0] lane_grant;
+
+  // arbiter copy, in step with the copies in the partitions, with the
+  // pointers and winners of all eight lanes
+  denc_reply_arbiter u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .head_valid (srsp_valid),
+    .head_lane  (srsp_lane),
+    .grant      (),
+    .lane_grant (lane_grant),
+    .pointer    ()
+  );
+
   for (genvar d = 0; d < 8; d++) begin : g_lane
-    logic [7:0]  grant;
     logic [7:0]  win;
     logic [12:0] code;
     logic        first;
     logic        overflow;
     logic [3:0]  pmt;
-
-    // arbiter copy, in step with the copies in the partitions
-    denc_reply_arbiter u_arbiter (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .head_valid (srsp_valid),
-      .head_lane  (srsp_lane),
-      .grant      (grant),
-      .pointer    ()
-    );
 
     // winner select
     always_comb begin
@@ -43,7 +46,7 @@ module denc_reply_xbar (
       overflow = 1'b0;
       pmt = 4'd0;
       for (int s = 0; s < 8; s++) begin
-        win[s] = grant[s] & (srsp_lane[s] == 3'(d));
+        win[s] = lane_grant[8*d + s];
         code = code | ({13{win[s]}} & srsp_code[s]);
         first = first | (win[s] & srsp_first[s]);
         overflow = overflow | (win[s] & srsp_overflow[s]);

@@ -89,6 +89,7 @@ module denc_shard #(
   ) u_lane (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .key_valid          (key_valid),
     .key_data           (key_data),
     .lane_ready         (lane_ready),
@@ -118,6 +119,7 @@ module denc_shard #(
   denc_shard_table u_table (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .shard_index     (shard_index),
     .sweep_start     (clear_start_q),
     .sweep_busy      (sweep_busy),

@@ -1,6 +1,7 @@
 module denc_shard_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [2:0]  shard_index,
   input  logic        sweep_start,
   output logic        sweep_busy,
@@ -107,6 +108,18 @@ module denc_shard_table (
   logic        pop;
   logic        head_take;
 
+  logic        request_clk;
+  logic        lookup_clk;
+  logic        result_clk;
+  reply_t      head_next;
+  logic        popped_valid;
+  logic [2:0]  popped_read_ptr;
+  logic [2:0]  popped_write_ptr;
+  logic [2:0]  popped_count;
+  logic        kept_valid;
+  logic [2:0]  kept_write_ptr;
+  logic [2:0]  kept_count;
+
   // request queue and request flop
   assign incoming.lane = sreq_lane;
   assign incoming.set = sreq_set;
@@ -156,10 +169,16 @@ module denc_shard_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_load) begin
-      request <= queue_empty ? incoming : request_queue[queue_read_ptr];
-    end
+  // the request flop is clocked only when it loads
+  denc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request <= queue_empty ? incoming : request_queue[queue_read_ptr];
   end
 
   // read or write, from registered state
@@ -238,10 +257,16 @@ module denc_shard_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      lookup <= request;
-    end
+  // the lookup register is clocked only by a read
+  denc_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup <= request;
   end
 
   // compare and free-way select
@@ -296,11 +321,17 @@ module denc_shard_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      result <= outcome;
-      result_tag <= lookup.tag;
-    end
+  // the result register is clocked only in a compare cycle
+  denc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= outcome;
+    result_tag <= lookup.tag;
   end
 
   // an overflow returns code 0, cleared here to keep it off the compare path
@@ -335,6 +366,7 @@ module denc_shard_table (
     .head_valid (srsp_head_valid),
     .head_lane  (srsp_head_lane),
     .grant      (grant),
+    .lane_grant (),
     .pointer    (pointer)
   );
 
@@ -362,9 +394,14 @@ module denc_shard_table (
   assign buffer_read_step = (buffer_read_ptr == 3'd4) ? 3'd0 : buffer_read_ptr + 3'd1;
   assign buffer_write_step = (buffer_write_ptr == 3'd4) ? 3'd0 : buffer_write_ptr + 3'd1;
 
+  // The head register is not clock gated: its enable comes from the other
+  // partitions' heads late in the cycle, and a gate would need it about
+  // 100 ps before the clock edge.
+  assign head_next = buffer_empty ? reply : reply_buffer[buffer_read_ptr];
+
   always_ff @(posedge clk) begin
     if (head_take) begin
-      head <= buffer_empty ? reply : reply_buffer[buffer_read_ptr];
+      head <= head_next;
     end
   end
 
@@ -378,29 +415,27 @@ module denc_shard_table (
   end
 
   // both outcomes come from registered state and the late grant picks one
+  always_comb begin
+    popped_valid = !buffer_empty || result_valid;
+    popped_read_ptr = buffer_empty ? buffer_read_ptr : buffer_read_step;
+    popped_write_ptr = (result_valid && !buffer_empty) ? buffer_write_step : buffer_write_ptr;
+    popped_count = (!result_valid && !buffer_empty) ? buffer_count - 3'd1 : buffer_count;
+    kept_valid = head_valid || result_valid;
+    kept_write_ptr = (result_valid && head_valid) ? buffer_write_step : buffer_write_ptr;
+    kept_count = (result_valid && head_valid) ? buffer_count + 3'd1 : buffer_count;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       buffer_read_ptr <= 3'd0;
       buffer_write_ptr <= 3'd0;
       buffer_count <= 3'd0;
-    end else if (pop) begin
-      head_valid <= !buffer_empty || result_valid;
-      if (!buffer_empty) begin
-        buffer_read_ptr <= buffer_read_step;
-      end
-      if (result_valid && !buffer_empty) begin
-        buffer_write_ptr <= buffer_write_step;
-      end
-      if (!result_valid && !buffer_empty) begin
-        buffer_count <= buffer_count - 3'd1;
-      end
     end else begin
-      head_valid <= head_valid || result_valid;
-      if (result_valid && head_valid) begin
-        buffer_write_ptr <= buffer_write_step;
-        buffer_count <= buffer_count + 3'd1;
-      end
+      head_valid <= pop ? popped_valid : kept_valid;
+      buffer_read_ptr <= pop ? popped_read_ptr : buffer_read_ptr;
+      buffer_write_ptr <= pop ? popped_write_ptr : kept_write_ptr;
+      buffer_count <= pop ? popped_count : kept_count;
     end
   end
 

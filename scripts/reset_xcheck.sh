@@ -35,7 +35,8 @@ done
 
 started=$(date +%s)
 if ! timeout 120 iverilog -g2012 -o "$work/xcheck.vvp" -s springbok_denc_xcheck_tb \
-    "${packages[@]}" "${modules[@]}" tb/fakeram_256x64.sv tests/xcheck/springbok_denc_xcheck_tb.sv \
+    "${packages[@]}" "${modules[@]}" tb/fakeram_256x64.sv tests/xcheck/ICGx1_ASAP7_75t_R.v \
+    tests/xcheck/springbok_denc_xcheck_tb.sv \
     >"$work/iverilog.log" 2>&1; then
   echo "XSTATE ERROR: iverilog failed, see $work/iverilog.log"
   exit 2

@@ -30,7 +30,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chain stitching and the clock gates' test enables are added after synthesis"
+reason = "scan flops and chain stitching are added after synthesis"
 
 [[allow]]
 what = "unread_input"

@@ -29,7 +29,7 @@ lib = { slow = "build/denc_shard/denc_shard_ss.lib", fast = "build/denc_shard/de
 hold = { scan_en = 0, "u_shard*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chain stitching and the clock gates' test enables are added after synthesis, and the chains run through the partitions' scan pins, which the RTL joins straight to the top's scan inputs and which act only while scan_en is high"
+reason = "scan flops and chain stitching are added after synthesis, and the chains run through the partitions' scan pins, which the RTL joins straight to the top's scan inputs and which act only while scan_en is high"
 
 [[allow]]
 what = "unread_input"

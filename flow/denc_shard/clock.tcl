@@ -14,9 +14,6 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 attach_macro_clocks $macro_clock_pins
 
-# the head_take gate takes its enable from srsp_head_lane within the port
-# budget, which counts from the registers' arrival, while the gate is clocked
-# 90 ps before them, so it is clocked 30 ps later
-set clock_pin_delays {u_table/head_take_ICGx1_ASAP7_75t_R_ENA/CLK 30}
+set clock_pin_delays {}
 
 set hold_margin 10

@@ -6,7 +6,6 @@ set top_parameters [list CACHE_DEPTH $::env(CACHE_DEPTH)]
 
 # modules under this estimated gate count are flattened into their parent
 set keep_min_cost 400
-set clock_gate_min_flops 4
 
 set top_layer M6
 

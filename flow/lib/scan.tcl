@@ -42,13 +42,13 @@ foreach inst [$top getInsts] {
   incr swapped
 }
 
-# clock gates pass the clock in shift
+# clock gates pass the clock in shift: the RTL ties their test enable to scan_en
 set gates 0
 foreach inst [$top getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    set se [$inst findITerm SE]
-    $se disconnect
-    $se connect $scan_enable
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      flow_fail "clock gate [$inst getName] has no SE on scan_en"
+    }
     incr gates
   }
 }

@@ -21,7 +21,7 @@ foreach lib [concat $libs $macro_libs] {
 }
 
 set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design]
-foreach module [concat $black_boxes [list fakeram_256x64]] {
+foreach module [concat $black_boxes [list fakeram_256x64 $clock_gate_cell]] {
   lappend slang_args --blackboxed-module $module
 }
 foreach {name value} $top_parameters {
@@ -38,9 +38,7 @@ synth -top $design -run :fine
 keep_hierarchy -min_cost $keep_min_cost
 synth -flatten -top $design -run coarse:fine
 
-# clock gates ahead of the flop mapping, SE tied off until the scan step
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
-
+# clock gates stand in the RTL behind denc_clock_gate, so synthesis infers none
 synth -top $design -run fine:check -noabc
 opt -purge
 

@@ -5,7 +5,6 @@ set black_box_parameters {denc_shard CACHE_DEPTH}
 set top_parameters {}
 
 set keep_min_cost 400
-set clock_gate_min_flops 4
 
 set top_layer M7
 
