@@ -44,6 +44,7 @@
       "+test=workload",
       "+test=latency",
       "+test=collide",
+      "+test=merge",
       "+test=inserts",
       "+test=burst",
       "+test=overflow",

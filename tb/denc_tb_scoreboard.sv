@@ -82,6 +82,7 @@ module denc_tb_scoreboard (
   bit log_first [0:LANES-1][0:LOG-1];
   bit log_overflow [0:LANES-1][0:LOG-1];
   int log_latency [0:LANES-1][0:LOG-1];
+  int log_accept [0:LANES-1][0:LOG-1];
 
   // latency statistics and limits
   int latency_limit [0:LANES-1];
@@ -145,6 +146,29 @@ module denc_tb_scoreboard (
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
     end
+  endtask
+
+  // a hang ends the run at once, since every later step would wait on the same keys
+  task automatic hang(input string message);
+    errors++;
+    $display("ERROR at %0.3f ns, edge %0d: %s", $realtime, cycle + 1, message);
+    $display("BENCH FAIL after %0d errors", errors);
+    $finish;
+  endtask
+
+  // keys and results counted from a mark
+  int accepted_mark;
+  int results_mark;
+
+  task automatic mark_counts();
+    accepted_mark = accepted_total;
+    results_mark = results_count;
+  endtask
+
+  task automatic check_counts(input int sent);
+    if (accepted_total - accepted_mark != sent || results_count - results_mark != sent)
+      fail($sformatf("%0d keys sent, %0d accepted and %0d results returned", sent, accepted_total - accepted_mark,
+                     results_count - results_mark));
   endtask
 
   task automatic clear_model();
@@ -297,6 +321,7 @@ module denc_tb_scoreboard (
     log_first[lane][index] = first;
     log_overflow[lane][index] = overflow;
     log_latency[lane][index] = latency;
+    log_accept[lane][index] = flight_edge[lane][slot];
     lane_results[lane]++;
 
     latency_sum += latency;

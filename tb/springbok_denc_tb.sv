@@ -2321,6 +2321,145 @@ module springbok_denc_tb;
     check_counters(-1);
   endtask
 
+  // run: merge
+  // Edges from the plan's hit and miss tables. A key accepted at port edge e searches the local cache and
+  // the PMT in the cycle that ends at edge e + 4. The reply of a new key K accepted at edge 0 is in the
+  // lane's reply flop at edge 13 and fills the ROB and the cache in the cycle that ends at edge 14. A repeat
+  // of K at edge 8 or before therefore merges into K's PMT entry and waits, one at edge 9 merges and is
+  // completed as the write register writes it, one at edge 10 searches in the reply's cycle (a bypass hit)
+  // and one at edge 11 or later hits the cache. After an overflow reply the repeats from edge 10 on request
+  // again, and the repeat at edge 11 of the first pass merges into the entry of the one at edge 10.
+  // Each group caches four new hit keys just before K, so K's fill, which evicts the oldest cache entry,
+  // never evicts one of them, and HITS counts every hit key and, after a reply that is not an overflow,
+  // every repeat from edge 10 on.
+  localparam int MERGE_SPAN = 14;
+  localparam int MERGE_FIRST_LATENCY = 17;
+  localparam int MERGE_HIT_KEYS = 4;
+  localparam int MERGE_LIMIT = 300;
+
+  logic [63:0] merge_hit_keys [0:LANES-1][0:MERGE_HIT_KEYS-1];
+  int merge_full_sets [0:LANES-1];
+  int merge_hits;
+
+  function automatic int result_accept(input int lane, input int back);
+    return scoreboard.log_accept[lane][scoreboard.log_index(lane, back)];
+  endfunction
+
+  task automatic merge_wait();
+    int edges;
+    edges = 0;
+    while (!lanes_idle()) begin
+      tick();
+      edges++;
+      if (edges == MERGE_LIMIT)
+        scoreboard.hang($sformatf("merge: %0d keys still in flight after %0d cycles", scoreboard.inflight, edges));
+    end
+  endtask
+
+  // K at offset 0 and at the offsets of repeat_mask, cached keys at the other offsets, one key per edge
+  task automatic merge_group(input logic [7:0] lanes_mask, input int repeat_mask, input bit overflow);
+    logic [63:0] key [0:LANES-1];
+    logic [63:0] sent_key [0:LANES-1][0:MERGE_SPAN-1];
+    bit is_key;
+    int start;
+    int sent;
+    int back;
+    int hit_index;
+    int hits;
+    int hits_expected;
+
+    // new hit keys, cached
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_mask[lane])
+        for (int k = 0; k < MERGE_HIT_KEYS; k++) begin
+          merge_hit_keys[lane][k] = random_key();
+          send(lane, merge_hit_keys[lane][k]);
+        end
+    merge_wait();
+
+    // one key per edge on every lane of the mask
+    scoreboard.mark_counts();
+    start = edge_now() + 4;
+    sent = 0;
+    hits_expected = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_mask[lane]) begin
+        key[lane] = overflow ? key_in_set(merge_full_sets[lane]) : random_key_in_shard(lane);
+        hit_index = 0;
+        for (int offset = 0; offset < MERGE_SPAN; offset++) begin
+          if (offset == 0 || repeat_mask[offset]) begin
+            sent_key[lane][offset] = key[lane];
+            if (offset >= 10 && !overflow)
+              hits_expected++;
+          end else begin
+            sent_key[lane][offset] = merge_hit_keys[lane][hit_index % MERGE_HIT_KEYS];
+            hit_index++;
+            hits_expected++;
+          end
+          send_timed(lane, sent_key[lane][offset], 0, start + offset);
+          sent++;
+        end
+      end
+    merge_wait();
+    run(8);
+    scoreboard.check_counts(sent);
+    read_counter(HITS, hits);
+    if (hits - merge_hits != hits_expected)
+      fail($sformatf("lanes %b, repeats %b, overflow %0d: HITS rose by %0d, expected %0d", lanes_mask,
+                     repeat_mask[MERGE_SPAN-1:0], overflow, hits - merge_hits, hits_expected));
+    merge_hits = hits;
+
+    // results in order, K and its repeats with one code
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes_mask[lane]) begin
+        for (int offset = 0; offset < MERGE_SPAN; offset++) begin
+          back = MERGE_SPAN - 1 - offset;
+          is_key = offset == 0 || repeat_mask[offset];
+          if (result_accept(lane, back) != start + offset)
+            fail($sformatf("bench: lane %0d key %0d accepted at edge %0d, planned %0d",
+                           lane, offset, result_accept(lane, back), start + offset));
+          if (!is_key)
+            expect_result(lane, back, sent_key[lane][offset], 0, 0);
+          else if (overflow)
+            expect_result(lane, back, key[lane], 0, 1);
+          else begin
+            expect_result(lane, back, key[lane], offset == 0, 0);
+            if (result_code(lane, back) != result_code(lane, MERGE_SPAN - 1))
+              fail($sformatf("lane %0d key %h at offset %0d: code %h, the first occurrence %h", lane, key[lane],
+                             offset, result_code(lane, back), result_code(lane, MERGE_SPAN - 1)));
+          end
+        end
+
+        // the edges above hold only for a reply on time
+        if (result_latency(lane, MERGE_SPAN - 1) != MERGE_FIRST_LATENCY)
+          fail($sformatf("lane %0d key %h: new key took %0d cycles, the plan gives %0d without contention",
+                         lane, key[lane], result_latency(lane, MERGE_SPAN - 1), MERGE_FIRST_LATENCY));
+      end
+  endtask
+
+  task automatic test_merge();
+    logic [7:0] lanes_mask;
+
+    // a full set in every lane's own shard
+    for (int lane = 0; lane < LANES; lane++) begin
+      merge_full_sets[lane] = claim_set_in_shard(lane);
+      for (int k = 0; k < 4; k++)
+        send((lane + 1 + k) % LANES, key_in_set(merge_full_sets[lane]));
+    end
+    merge_wait();
+    read_counter(HITS, merge_hits);
+
+    // each lane alone, then all lanes at once, each on its own shard
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int mode = 0; mode <= LANES; mode++) begin
+        lanes_mask = mode < LANES ? 8'h01 << mode : 8'hff;
+        merge_group(lanes_mask, (1 << 8) | (1 << 9) | (1 << 10) | (1 << 11), overflow[0]);
+        for (int repeat_edge = 6; repeat_edge <= 13; repeat_edge++)
+          merge_group(lanes_mask, 1 << repeat_edge, overflow[0]);
+      end
+    check_counters(-1);
+  endtask
+
   // the hash of the bench against the reference model
   localparam int HASH_VECTORS = 64;
   logic [127:0] hash_vectors [0:HASH_VECTORS-1];
@@ -2365,6 +2504,8 @@ module springbok_denc_tb;
       return 10;
     if (name == "random")
       return 11;
+    if (name == "merge")
+      return 12;
     return 0;
   endfunction
 
@@ -2434,6 +2575,12 @@ module springbok_denc_tb;
     test_done = 1;
   end
 
+  initial begin
+    wait (test_started && run_index == 12);
+    test_merge();
+    test_done = 1;
+  end
+
   // watchdog, in cycles of clk
   always @(negedge clk)
     if (scoreboard.cycle > cycle_limit) begin
@@ -2486,6 +2633,8 @@ module springbok_denc_tb;
       cycle_limit = 40000;
     if (run_index == 3 || run_index == 5 || run_index == 7)
       cycle_limit = 25000;
+    if (run_index == 12)
+      cycle_limit = 40000;
 
     // both resets from time zero, longer than their minimums
     #(clk_period * 20.3);
