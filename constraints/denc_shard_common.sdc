@@ -52,8 +52,10 @@ set_output_delay {*}$core -max 750 $shard_replies
 set_output_delay {*}$core -min 0 $shard_replies
 
 # reply arbiter copy
+# the heads cross the spine from the farthest partition and arrive about
+# 560 ps after the registers' clock (implementation plan, section Port budgets)
 set heads [get_ports {srsp_head_valid* srsp_head_lane*}]
-set_input_delay {*}$core -max 600 $heads
+set_input_delay {*}$core -max 560 $heads
 set_input_delay {*}$core -min 0 $heads
 
 # reset, clear and shard number

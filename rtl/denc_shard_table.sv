@@ -111,14 +111,7 @@ module denc_shard_table (
   logic        request_clk;
   logic        lookup_clk;
   logic        result_clk;
-  reply_t      head_next;
-  logic        popped_valid;
-  logic [2:0]  popped_read_ptr;
-  logic [2:0]  popped_write_ptr;
-  logic [2:0]  popped_count;
-  logic        kept_valid;
-  logic [2:0]  kept_write_ptr;
-  logic [2:0]  kept_count;
+  logic        head_clk;
 
   // request queue and request flop
   assign incoming.lane = sreq_lane;
@@ -394,15 +387,16 @@ module denc_shard_table (
   assign buffer_read_step = (buffer_read_ptr == 3'd4) ? 3'd0 : buffer_read_ptr + 3'd1;
   assign buffer_write_step = (buffer_write_ptr == 3'd4) ? 3'd0 : buffer_write_ptr + 3'd1;
 
-  // The head register is not clock gated: its enable comes from the other
-  // partitions' heads late in the cycle, and a gate would need it about
-  // 100 ps before the clock edge.
-  assign head_next = buffer_empty ? reply : reply_buffer[buffer_read_ptr];
+  // the head register is clocked only when it takes a reply
+  denc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_take),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (head_take) begin
-      head <= head_next;
-    end
+  always_ff @(posedge head_clk) begin
+    head <= buffer_empty ? reply : reply_buffer[buffer_read_ptr];
   end
 
   // the buffer slot is written from registered state, so the grant moves only the pointers
@@ -415,27 +409,29 @@ module denc_shard_table (
   end
 
   // both outcomes come from registered state and the late grant picks one
-  always_comb begin
-    popped_valid = !buffer_empty || result_valid;
-    popped_read_ptr = buffer_empty ? buffer_read_ptr : buffer_read_step;
-    popped_write_ptr = (result_valid && !buffer_empty) ? buffer_write_step : buffer_write_ptr;
-    popped_count = (!result_valid && !buffer_empty) ? buffer_count - 3'd1 : buffer_count;
-    kept_valid = head_valid || result_valid;
-    kept_write_ptr = (result_valid && head_valid) ? buffer_write_step : buffer_write_ptr;
-    kept_count = (result_valid && head_valid) ? buffer_count + 3'd1 : buffer_count;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       buffer_read_ptr <= 3'd0;
       buffer_write_ptr <= 3'd0;
       buffer_count <= 3'd0;
+    end else if (pop) begin
+      head_valid <= !buffer_empty || result_valid;
+      if (!buffer_empty) begin
+        buffer_read_ptr <= buffer_read_step;
+      end
+      if (result_valid && !buffer_empty) begin
+        buffer_write_ptr <= buffer_write_step;
+      end
+      if (!result_valid && !buffer_empty) begin
+        buffer_count <= buffer_count - 3'd1;
+      end
     end else begin
-      head_valid <= pop ? popped_valid : kept_valid;
-      buffer_read_ptr <= pop ? popped_read_ptr : buffer_read_ptr;
-      buffer_write_ptr <= pop ? popped_write_ptr : kept_write_ptr;
-      buffer_count <= pop ? popped_count : kept_count;
+      head_valid <= head_valid || result_valid;
+      if (result_valid && head_valid) begin
+        buffer_write_ptr <= buffer_write_step;
+        buffer_count <= buffer_count + 3'd1;
+      end
     end
   end
 

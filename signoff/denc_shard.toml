@@ -18,13 +18,18 @@ sdc = ["constraints/denc_shard_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
-# port budgets, every mode
+# port budgets, every mode: the reply heads of the other partitions at 560 ps,
+# every other input at 600 ps (implementation plan, section Port budgets)
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["key_*", "lreq_refused*", "lrsp_*", "sreq_valid", "sreq_lane*", "sreq_set*", "sreq_tag*", "sreq_pmt*", "rst_n", "clear_start", "shard_index*", "scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.6]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,6 +14,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 attach_macro_clocks $macro_clock_pins
 
-set clock_pin_delays {}
+# the reply head's gate takes its enable from srsp_head_lane within the port
+# budget, which counts from the registers' arrival, while the gate is clocked
+# 90 ps before them, so it is clocked 30 ps later
+set head_gate [get_cells -hierarchical *u_head_gate*]
+if {[llength $head_gate] != 1} {
+  flow_fail "found [llength $head_gate] reply head gates"
+}
+set clock_pin_delays [list [get_full_name $head_gate]/CLK 30]
 
 set hold_margin 10
