@@ -202,7 +202,7 @@ NETLISTS ?= $(SHARD)/1_synth.v $(TOP)/1_synth.v
 check-withdrawn: $(NETLISTS)
 	scripts/check_withdrawn.sh $(sort $(NETLISTS) $(wildcard $(SHARD)/*.v $(TOP)/*.v))
 
-include scripts/sim_checks.mk scripts/sta_checks.mk
+include scripts/sim_checks.mk scripts/sta_checks.mk scripts/views.mk scripts/latency.mk
 
 # checks of every landing, protocol models, and the sign-off command on every level
 .PHONY: test model signoff
