@@ -101,7 +101,7 @@ $(2)/6_place.odb: $(call COMMON,$(1)) \
 
 $(2)/7_cts.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/6_place.odb flow/lib/corners.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl \
-                  flow/lib/report.tcl \
+                  $(wildcard flow/$(1)/skew_groups.tcl) flow/lib/report.tcl \
                   $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/6_place.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/cts.tcl |& tee $(2)/logs/7_cts.log

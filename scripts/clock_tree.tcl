@@ -42,6 +42,39 @@ if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)
 }
 
+# register groups with a designed clock offset, read from the file the flow reads
+set skew_groups {}
+if {[info exists ::env(SKEW_GROUPS)] && $::env(SKEW_GROUPS) ne ""} {
+  need $::env(SKEW_GROUPS)
+  source $::env(SKEW_GROUPS)
+  if {[llength $skew_groups] == 0 || [llength $skew_groups] % 5 != 0} {
+    fail "$::env(SKEW_GROUPS) does not give five fields a group: $skew_groups"
+  }
+  foreach {pattern master count offset tolerance} $skew_groups {
+    if {![string is double -strict $offset] || ![string is double -strict $tolerance] || $tolerance < 0} {
+      fail "group $pattern in $::env(SKEW_GROUPS) has offset '$offset' and tolerance '$tolerance'"
+    }
+  }
+}
+set group_patterns [dict create]
+foreach {pattern master count offset tolerance} $skew_groups {
+  dict set group_patterns $pattern 0
+}
+set outside ""
+if {$skew_groups ne {}} {
+  set outside " outside the designed groups"
+}
+
+proc designed_group {instance} {
+  global skew_groups
+  foreach {pattern master count offset tolerance} $skew_groups {
+    if {[string match $pattern $instance]} {
+      return $pattern
+    }
+  }
+  return {}
+}
+
 # routed database, liberty at one corner, extracted parasitics
 set kit_dir $::env(KIT_DIR)
 source flow/lib/kit.tcl
@@ -76,30 +109,37 @@ foreach clock $::env(CLOCKS) {
   set registers {}
   set macros {}
   set ports {}
+  set grouped [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set instance [get_full_name [get_cells -of_objects $pin]]
     set cell [get_property [get_cells -of_objects $pin] ref_name]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       fail "$clock reaches no rising edge at [get_full_name $pin]"
     }
     if {$cell eq $block_cell} {
-      lappend ports [list [get_full_name [get_cells -of_objects $pin]] $arrival]
+      lappend ports [list $instance $arrival]
     } elseif {[string match fakeram* $cell]} {
       lappend macros $arrival
+    } elseif {[set group [designed_group $instance]] ne {}} {
+      dict lappend grouped $group $arrival
     } else {
       lappend registers $arrival
     }
   }
   if {$registers eq {}} {
-    fail "$clock reaches no register"
+    fail "$clock reaches no register$outside"
   }
+
+  # skew and insertion of the registers and macros outside the designed groups
   set sinks [concat $registers $macros]
   set low [tcl::mathfunc::min {*}$sinks]
   set high [tcl::mathfunc::max {*}$sinks]
   set skew [expr {$high - $low}]
   set register_mean [mean $registers]
+  set limited [expr {$clock eq "clk" && $corner eq "SS"}]
   set verdict PASS
-  if {$clock eq "clk" && $corner eq "SS"} {
+  if {$limited} {
     if {$skew > $skew_limit_ps} {
       lappend misses "$clock skew [format %.1f $skew] over $skew_limit_ps"
       set verdict FAIL
@@ -112,9 +152,44 @@ foreach clock $::env(CLOCKS) {
   } else {
     set limits "(no limit for $clock at $corner)"
   }
-  puts [format "clock-tree: %s %s %s insertion min %.1f mean %.1f max %.1f, skew %.1f ps over %d registers and %d macros, register mean %.1f %s" \
-          $label $clock $verdict $low [mean $sinks] $high $skew [llength $registers] [llength $macros] $register_mean $limits]
+  puts [format "clock-tree: %s %s %s insertion min %.1f mean %.1f max %.1f, skew %.1f ps over %d registers and %d macros%s, register mean %.1f %s" \
+          $label $clock $verdict $low [mean $sinks] $high $skew [llength $registers] [llength $macros] $outside $register_mean $limits]
   dict set figures $clock register_mean_ps $register_mean
+
+  # each designed group against its offset from the other registers, and its own spread
+  foreach {pattern master count offset tolerance} $skew_groups {
+    if {![dict exists $grouped $pattern]} {
+      continue
+    }
+    dict incr group_patterns $pattern
+    set arrivals [dict get $grouped $pattern]
+    set group_low [tcl::mathfunc::min {*}$arrivals]
+    set group_high [tcl::mathfunc::max {*}$arrivals]
+    set group_skew [expr {$group_high - $group_low}]
+    set measured [expr {[mean $arrivals] - $register_mean}]
+    # a group is late by design, so its insertion limit moves with its offset
+    set group_insertion_limit [expr {$insertion_limit_ps + $offset + $tolerance}]
+    set verdict PASS
+    if {$limited} {
+      if {abs($measured - $offset) > $tolerance} {
+        lappend misses "$pattern offset [format %.1f $measured] against designed $offset within $tolerance"
+        set verdict FAIL
+      }
+      if {$group_skew > $skew_limit_ps} {
+        lappend misses "$pattern skew [format %.1f $group_skew] over $skew_limit_ps"
+        set verdict FAIL
+      }
+      if {$group_high > $group_insertion_limit} {
+        lappend misses "$pattern insertion [format %.1f $group_high] over $group_insertion_limit"
+        set verdict FAIL
+      }
+      set limits "(limits: offset $offset within $tolerance, skew $skew_limit_ps, insertion $group_insertion_limit)"
+    } else {
+      set limits "(designed $offset at SS, no limit for $clock at $corner)"
+    }
+    puts [format "clock-tree: %s %s group %s %s offset %.1f ps from the other registers' mean, insertion min %.1f mean %.1f max %.1f, skew %.1f ps over %d registers %s" \
+            $label $clock $pattern $verdict $measured $group_low [mean $arrivals] $group_high $group_skew [llength $arrivals] $limits]
+  }
 
   # each partition's registers against the top's own, through its clock port
   if {$ports ne {} && $clock eq "clk"} {
@@ -157,6 +232,13 @@ foreach check {setup hold} {
   if {$found == 0} {
     puts $text
     fail "cannot parse report_clock_skew -$check"
+  }
+}
+
+# a designed group that matches no register is a stale pattern, not a pass
+dict for {pattern matched} $group_patterns {
+  if {$matched == 0} {
+    fail "designed group $pattern matches no register of [join $::env(CLOCKS) {, }]"
   }
 }
 

@@ -49,10 +49,19 @@ SKEW_LIMIT_PS ?= 80
 INSERTION_LIMIT_PS ?= 350
 BALANCE_LIMIT_PS ?= 50
 CLOCK_LIMITS ?=
+
+# the top's registers wait for the trunk to the partitions and their own tree,
+# so its target follows from them (implementation plan, section Clock trees)
+TOP_INSERTION_LIMIT_PS ?= 550
+
+# designed offsets, read by the top's clock script too
+TOP_SKEW_GROUPS ?= flow/springbok_denc/skew_groups.tcl
+
 clock_denc_shard = CLOCK_DESIGN=denc_shard CLOCK_DB=$(SHARD_DB) CLOCK_SPEF=$(SHARD_SPEF) CLOCKS=clk \
-  MODE_SDC=constraints/denc_shard_func.sdc
+  MODE_SDC=constraints/denc_shard_func.sdc INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS)
 clock_springbok_denc = CLOCK_DESIGN=springbok_denc CLOCK_DB=$(TOP_DB) CLOCK_SPEF=$(TOP_SPEF) CLOCKS="clk pclk" \
-  MODE_SDC=constraints/springbok_denc_func.sdc BLOCK_CELL=denc_shard
+  MODE_SDC=constraints/springbok_denc_func.sdc BLOCK_CELL=denc_shard INSERTION_LIMIT_PS=$(TOP_INSERTION_LIMIT_PS) \
+  SKEW_GROUPS=$(TOP_SKEW_GROUPS)
 lower = $(shell echo $(1) | tr A-Z a-z)
 
 check-clock-tree:
@@ -60,7 +69,7 @@ check-clock-tree:
 	@status=0; \
 	$(foreach corner,$(STA_CORNERS),$(foreach level,$(CLOCK_LEVELS),\
 	  log=$(STA_CHECKS)/clock/$(level)_$(corner).log; start=$$SECONDS; \
-	  $(clock_$(level)) CORNER=$(corner) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+	  $(clock_$(level)) CORNER=$(corner) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
 	    BALANCE_LIMIT_PS=$(BALANCE_LIMIT_PS) CLOCK_LIMITS=$(CLOCK_LIMITS) \
 	    BLOCK_LIB=$(SHARD)/denc_shard_$(call lower,$(corner)).lib \
 	    PARTITION_FIGURES=$(STA_CHECKS)/clock/denc_shard_$(corner).figures \
@@ -85,4 +94,8 @@ test-sta-checks:
 	  CLOCK_LIMITS=tests/cases/check_clock_tight.tcl STA_CHECKS=$(STA_CHECKS)/bad \
 	  | tee $(STA_CHECKS)/bad/check_clock.log
 	grep -q '^clock-tree: denc_shard SS FAIL clk skew' $(STA_CHECKS)/bad/check_clock.log
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-tree STA_CORNERS=SS \
+	  TOP_SKEW_GROUPS=tests/cases/check_clock_offset.tcl STA_CHECKS=$(STA_CHECKS)/bad/offset \
+	  | tee $(STA_CHECKS)/bad/check_clock_offset.log
+	grep -q '^clock-tree: springbok_denc SS clk group u_reply_xbar/lrsp_\* FAIL offset' $(STA_CHECKS)/bad/check_clock_offset.log
 	@echo "test-sta-checks: each check failed on its bad input"

@@ -181,7 +181,9 @@ proc delay_register_clocks {pattern master count} {
     [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
 }
 
-delay_register_clocks u_reply_xbar/lrsp_* BUFx4_ASAP7_75t_L 2
+foreach {pattern master count offset tolerance} [source flow/springbok_denc/skew_groups.tcl] {
+  delay_register_clocks $pattern $master $count
+}
 
 set clock_pin_delays {}
 
