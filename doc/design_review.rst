@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: o
      - high
      - The kit's macro model ORs write data into the word and drives X on read data in cycles without a read. A sweep of zeros leaves power-up X in every word, and a clear leaves old keys valid.
      - The project's own macro model (tb/fakeram_256x64.sv: a write overwrites the word, read data is registered) is named for simulation and sign-off. Read data is used only in the cycle after its read.
-     - ``test=clear`` (clear in mid-traffic, then the same keys again with first = 1). Gate-level simulation from random starts (sign-off check gatesim, not run yet).
+     - ``test=clear`` (clear in mid-traffic, then the same keys again with first = 1). Gate-level simulation from three random starts and from all ones, on the synthesized and final netlists of both levels (sign-off check gatesim, passed at both levels in runs/rebuild-1.rst).
    * - R2
      - high
      - Two shards reply to one lane in one cycle. The loser has nowhere to wait and the shard pipeline cannot stall with read data in flight, so a reply is lost and the lane hangs.
@@ -72,5 +72,25 @@ The plan was reviewed before design work by working concrete cases through it: o
      - Found at the top's clock tree: the clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the partitions' pins cannot be clocked before about 280 ps at SS. Balanced against the partitions' own 219 ps, the top's registers then arrive near 500 ps, over the plan's 350 ps insertion target.
      - The partitions get a trunk of their own, and the register tree is delayed to balance it (implementation plan, section Clock trees). The insertion target stays and is listed as missed.
      - ``make check-clock-tree`` (balance of each partition, and the top's skew and insertion delay). runs/cts-top-2.rst, runs/route-top-1.rst.
+   * - P1
+     - high
+     - Found in the routed partition of runs/rebuild-1.rst: setup missed by 26.3 ps at SS, from the hash register through the PMT merge compare and bypass match into the 32 ROB entries, seven gates of 60 to 110 ps. Repair with a margin and a tighter mapping target did not move it.
+     - The search result is taken into a ROB write register at edge 4 and written into its entry at edge 5. A done result at the head retires from the write register, and a reply in the next cycle completes the entry as it is written, so no latency changes (implementation plan, section Reorder buffer). The changed stage was reviewed from the requirements and the plan alone, with a cycle-exact comparison of the unit against its former version (8 stimulus settings, 5 seeds, 200,000 cycles each, 0 mismatches). That review found no fault and led to four more invariants in ``denc_rob`` (no reply in the search cycle for a waiting result, the write register never the owner when a reply completes it, no entry both waiting and done, and the free count equal to 32 less the occupied entries and the write register).
+     - Every bench run at both levels, the top's mutants, ``test=merge`` (repeats of a new key whose searches meet its reply in every relation, on every lane, and around an overflow reply). Partition timing at global route and sign-off.
+   * - P2
+     - medium
+     - Found at global route of the partition after P1: the reply head's gate and the reply queue's pointers take their enable from ``srsp_head_lane``, which the 600 ps input budget lets arrive late, and setup missed by 26 ps. Loading the head register on an enable instead of a gated clock made it 46 ps at the clock tree. The routed top of rebuild-1 presents the heads at 534 ps after the receiving registers' clock, and the top's clock tree of the next build at 563 ps, with 4 ps to spare against the partition's own setup.
+     - The heads' budget follows what the top presents and what the arbiter copy needs: 560 ps at the pin and 385 ps inside (implementation plan, section Port budgets). The head register keeps its clock gate.
+     - Partition timing at global route and sign-off, the top's timing at the partitions' ``srsp_head_*`` pins, flat timing.
+   * - T1
+     - medium
+     - Found in the top's synthesis: each of the eight lane slices of the reply crossbar held a full arbiter copy for all eight lanes, 168 duplicated pointer flops and about 6,000 cells, and the reply path into the crossbar's stage 2 registers missed setup by 23.6 ps at SS in rebuild-1.
+     - One arbiter copy at the top gives each lane its winners directly (implementation plan, sections Reply crossbar and Top-level units, where the planned size is corrected to about 17,000 cells).
+     - ``test=collide`` (replies of two shards meet on every lane at every pointer value), ``test=workload``. Top timing at global route and sign-off.
+   * - G1
+     - low
+     - The deliverable asks for clock gates behind wrappers, and synthesis inferred the five gates of the partition, which the clock script then found by a generated name.
+     - Every gate is a ``denc_clock_gate`` instance in the RTL (``ICGx1_ASAP7_75t_R``, SE on ``scan_en``), and synthesis infers none.
+     - Equivalence and gate-level simulation (sign-off), ``make check-scan-shard`` (the gates pass the clock in shift), the four-state reset run.
 
 No requirement was eased by the review.

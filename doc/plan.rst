@@ -61,7 +61,7 @@ Edge  Register                         Location
 1     ingress register                 top, at the lane's partition
 2     input register                   partition
 3     hash register                    partition
-4     ROB entry written, cache search  partition
+4     ROB write register, cache search partition
 5     output register                  partition
 6     egress register                  top, east end of the spine
 ===== ================================ ===========================================
@@ -74,8 +74,8 @@ Miss path
 ===== ======================================================== ==============================
 Edge  Register                                                 Location
 ===== ======================================================== ==============================
-4     PMT entry allocated, ROB entry waits                     lane partition
-5     request register                                         lane partition
+4     PMT entry allocated, ROB write register                  lane partition
+5     request register, ROB entry waits                        lane partition
 6     request crossbar stage 1                                 top, at the lane
 7     request crossbar stage 2 (arbitration and credit)        top, at the shard
 8     request flop (request queue bypassed when empty)         shard partition
@@ -129,7 +129,12 @@ Each cycle the issue logic sends the oldest valid entry that is not issued and w
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-The ROB is a circular buffer of 32 entries, written in arrival order at edge 4. An entry is either done (a hit, with its code) or waits on a PMT index. A reply completes every waiting entry with that index in one cycle. The owner flag marks the entry that allocated the PMT entry, and only it takes the reply's first flag. The head entry retires into the output register when it is done, one per cycle.
+The ROB is a circular buffer of 32 entries, written in arrival order. An entry is either done (a hit, with its code) or waits on a PMT index. A reply completes every waiting entry with that index in one cycle. The owner flag marks the entry that allocated the PMT entry, and only it takes the reply's first flag. The head entry retires into the output register when it is done, one per cycle.
+
+The search result does not reach the entries in its own cycle. At edge 4 it is taken into the ROB's write register (done, code, PMT index, owner and the entry's slot), and the entry is written from that register at edge 5. The search logic therefore ends at one register beside it rather than at the 32 entries, which the routed partition needed to meet 1.0 GHz (runs/rebuild-1.rst). Two cases keep the latency unchanged:
+
+- A done result whose slot is the head retires at edge 5 straight from the write register, with first and overflow clear, so a hit still leaves the output register at edge 5.
+- A reply in the cycle after the search that carries the write register's PMT index completes the entry as it is written at edge 5, with the reply's code, overflow and first flag (first only for the owner). Every other waiting entry with that index is completed at the same edge.
 
 Lane stop threshold
 ~~~~~~~~~~~~~~~~~~~
@@ -184,13 +189,34 @@ Unit              Contents                                                      
 ================= =================================================================== ======================
 Lane ingress      two-entry buffer per lane, ``key_ready`` register, ingress register ``denc_ingress``
 Request crossbar  8 x 8, 69 bits, two stages, credits, fair round-robin per shard     ``denc_request_xbar``
-Reply crossbar    8 x 8, 19 bits, stage 2 and the destination arbiter copies          ``denc_reply_xbar``
+Reply crossbar    8 x 8, 19 bits, stage 2 and one arbiter copy for all eight lanes      ``denc_reply_xbar``
 Lane egress       one register per lane                                                ``denc_egress``
 Register file     APB, 32 bits                                                         ``denc_apb_regs``
 Event counters    five 32-bit counters and their snapshot                             ``denc_counters``
 Clear sequencer   drain, sweep and the per-lane count of keys in flight               ``denc_clear_ctrl``
 Synchronizers     two-flop synchronizers and reset synchronizers                       ``denc_sync``, ``denc_reset_sync``
 ================= =================================================================== ======================
+
+The top's own logic synthesizes to 16,933 cells, 3,894 of them flops, with the partitions as black boxes (the flow's synthesis of commit ec73ea3). The figures by unit come from a synthesis of the same RTL with every module kept, since the flow flattens the small ones. Registers are counted from the RTL.
+
+=================== ================ ======= ======
+Unit                Registers        Cells   Flops
+=================== ================ ======= ======
+Lane ingress (x8)   8 x 206 = 1,648  6,254   1,648
+Request crossbar    1,480            6,355   1,472
+Reply crossbar      8 x 20 = 160     1,004   160
+Reply arbiter copy  8 x 3 = 24       865     24
+Event counters      382              1,544   382
+Register file       40               418     40
+Lane egress (x8)    8 x 16 = 128     384     128
+Clear sequencer     18               59      18
+Synchronizers       20               40      20
+Reset distribution  2                11      2
+=================== ================ ======= ======
+
+The planned size of the top is therefore about 17,000 cells, against the specification's estimate of 14,000, which is not split by unit. Every register maps to ``DFFHQNx1``, whose only output is inverted (``DFFHQx4`` has no scan twin and is kept out of synthesis), so about 2,450 inverters stand on flop outputs. The request crossbar and the lane ingress hold three quarters of the cells. The crossbar's size follows from its two stages of a 69-bit request and the 8:1 selection of 65 bits at each shard. Each lane's two 64-bit buffer entries are loaded on an enable, and without clock gates at the top every bit keeps its value through a hold multiplexer of its own (about 2,000 cells in all). Bit 0 of each priority mask of the request crossbar is constant, and synthesis removes those eight registers.
+
+Each register was checked against its unit's description for duplicated or over-wide state. The reply crossbar held a full arbiter copy in each of its eight lane slices, 168 duplicated pointer flops and about 6,000 cells, and now holds one copy that gives each lane its winners. Three further reductions that would change no port were found and not taken, because each trades a register that the floorplan or the interface relies on: the clear sequencer keeps the eight partitions' ``clear_busy`` bits in eight boundary registers rather than one OR'd bit, to keep the OR tree off the spine wires; the ingress buffer's read pointer could be derived from its write pointer and fill count (8 flops); and the counter snapshot holds all five totals so that one snapshot is coherent across the APB reads (interface specification, section Registers).
 
 The ``key_ready`` register is asserted when the lane's ingress buffer will hold at most one key after the current edge, ``enable`` is set, and the clear sequencer is idle. The ingress buffer releases a key to the ingress register while the lane's ``lane_go`` register is set.
 
@@ -236,27 +262,45 @@ Mode      ``clk``   ``pclk``   Held
 
 ``clk`` and ``pclk`` are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV derates on cells and nets. The macros have a typical view only and are derated by 10%, so every figure that includes a macro path is an estimate.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells inferred by synthesis, with SE on ``scan_en``. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers and then through chain (i mod 2) of partition i / 2, and chain 16 holds the ``pclk`` domain.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``denc_clock_gate``, instantiated in the RTL with SE on ``scan_en``, and synthesis infers none. The partition has five: the lane's reply flop (enabled by ``lrsp_valid``), and the shard table's request flop, lookup register, result register and reply head register, each enabled by its load condition. The reply head's gate takes its enable from the other partitions' heads late in the cycle (section Port budgets), so the partition's clock script clocks it 45 ps after the tree buffer that would otherwise drive it. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers and then through chain (i mod 2) of partition i / 2, and chain 16 holds the ``pclk`` domain.
 
 Clock trees
 -----------
 
-Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 219 ps (within 12 ps). The top's insertion delay then comes to about 500 ps at SS, over the 350 ps target. Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
+Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 219 ps (within 12 ps). Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
+
+The top therefore cannot meet the 350 ps insertion target, and has a target of its own, 550 ps at SS. The partition keeps 350 ps. The trunk climbs the channel from the port on M5 to the centre of the spine and runs along it on M4 and M6, about 413 um of routed wire to the outermost pairs of pins. In the routed top of runs/rebuild-1.rst it reached the pins at 246.5 to 264.5 ps at SS (0.64 ps/um over the whole path, 0.47 ps/um in its three long stages).
+
+==================================================== ======
+Term at SS                                           ps
+==================================================== ======
+trunk to the farthest partition pin, 413 um          265
+lead of the pins over the top's register mean        219
+latest register above the mean, half of 80 ps       40
+margin for the balance tolerance and rerouting       25
+target, rounded up                                   550
+==================================================== ======
+
+Register groups whose clock is delayed on purpose are listed in one file, ``flow/springbok_denc/skew_groups.tcl``, which the top's clock script and ``make check-clock-tree`` both read. The only group is the reply crossbar's stage 2 registers (``u_reply_xbar/lrsp_*``), whose data arrive from the partitions across the spine. Two BUFx4 cells go ahead of each of their leaf nets, for a designed offset of 55 ps over the other registers' mean at SS, held within 20 ps (estimated by inserting the cells into the clock-tree database of rebuild-1, with placement parasitics). The check holds the skew limit and the insertion target over the registers outside the groups. Each group's mean offset must match its designed value within the tolerance and its own spread must stay within 80 ps, so unplanned skew still fails.
 
 Port budgets
 ------------
 
-Top-level budgets are those of the specification (interface specification, section Top-level ports). Partition budgets follow from the spine. A partition input is registered at the boundary unless noted, and a partition output comes straight from a register.
+Top-level budgets are those of the specification (interface specification, section Top-level ports). Partition budgets follow from the spine. A partition input is registered at the boundary unless noted, and a partition output comes straight from a register. Every budget counts from the mean clock arrival at the partition's registers, which the top balances to within 50 ps of its own registers (section Clock trees). An input budget is the latest arrival that the top may present, and an output budget is the time that the top needs after the output, so a partition output must be valid 250 ps after its registers' clock.
 
 =============================================== ============= ==============================================
 Partition ports                                 Budget        Reason
 =============================================== ============= ==============================================
 inputs registered at the boundary               600 ps input  top stage register and up to 330 um of spine
-``srsp_head_valid``, ``srsp_head_lane``         600 ps input  the arbiter copy needs 400 ps inside
+``srsp_head_valid``, ``srsp_head_lane``         560 ps input  the heads cross the spine, the arbiter copy needs 385 ps inside
 outputs                                         750 ps output register and pin driver in 250 ps
 ``rst_n``, ``clear_start``, ``shard_index``     600 ps input  registered at the boundary, ``shard_index`` tied
 =============================================== ============= ==============================================
 
+The budgets were checked against what the routed top presents, at SS in the functional mode, on the databases of runs/rebuild-1.rst:
+
+- The latest partition input is ``srsp_head_lane`` of the partition at the far end of the spine. Its head register drives the pin 140 ps after its registers' clock, and seven repeaters carry it about 350 um along the spine in 382 ps, so it reaches the receiving partition 534 ps after that partition's registers' clock. At the clock tree of the next top (placement parasitics, the same partition views) it arrived at 563 ps. Inside, the receiving partition needs about 385 ps from the pin (input buffer, arbiter copy, pop and the reply queue's next state, with setup and the 30 ps uncertainty), so the cycle holds the crossing with little to spare on either side. The heads' budget is therefore set at 560 ps, which the top must meet by its repeaters on the spine and which leaves the partition 385 ps. Every other input comes from a top register nearer its partition and keeps 600 ps.
+- The reply outputs (``srsp_*``) leave the partition 140 ps after its registers' clock, within the 250 ps that the output budget leaves inside. The top's path from the pin to the reply crossbar's stage 2 register then has 740 ps (the budget's 750 ps less the top's own register lead), for about 120 ps of wire and the destination arbiter and winner select. In rebuild-1 that path took 764 ps, because each lane's slice of the crossbar held a full copy of the arbiter for all eight lanes. One arbiter now serves every lane and hands each lane its winners directly.
 Floorplan
 ---------
 

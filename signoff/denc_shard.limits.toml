@@ -26,3 +26,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the 53% starting utilization of the frozen RTL (97.0 x 122.9 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 11795
+max = 12035

@@ -73,3 +73,9 @@ max = 7
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 18
+
+# outline from the partitions, 12 um channels and the spine (438.9 x 321.0 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 139500
+max = 142300

@@ -16,11 +16,11 @@ attach_macro_clocks $macro_clock_pins
 
 # the reply head's gate takes its enable from srsp_head_lane within the port
 # budget, which counts from the registers' arrival, while the gate is clocked
-# 90 ps before them, so it is clocked 30 ps later
+# 90 ps before them, so it is clocked 45 ps later
 set head_gate [get_cells -hierarchical *u_head_gate*]
 if {[llength $head_gate] != 1} {
   flow_fail "found [llength $head_gate] reply head gates"
 }
-set clock_pin_delays [list [get_full_name $head_gate]/CLK 30]
+set clock_pin_delays [list [get_full_name $head_gate]/CLK 45]
 
 set hold_margin 10
