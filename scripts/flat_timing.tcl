@@ -122,7 +122,23 @@ if {$unannotated ne {}} {
 # constraints as committed, read from the project root
 set ::clock_tree_built 1
 need $sdc
+# port budgets count from the mean clock arrival at the top's own registers, as sign-off
+# takes it with each partition by its view, so the partitions' clock inputs are cut while
+# the constraints are read. The clocks are set propagated again after, because the timer
+# keeps the clock network that it found under the cut until a clock changes.
+set block_clock_cells {}
+foreach block $blocks {
+  set clock_net [get_nets [get_full_name $block]/clk]
+  lappend block_clock_cells {*}[get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == input"]]
+}
+if {$block_clock_cells ne {}} {
+  set_disable_timing $block_clock_cells
+}
 strictly "constraints $sdc" {read_sdc $sdc}
+if {$block_clock_cells ne {}} {
+  unset_disable_timing $block_clock_cells
+  set_propagated_clock [all_clocks]
+}
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1 (shift mode), so the
 # registers behind it would go untimed. SE is set to 0 there instead, which leaves the gate

@@ -76,14 +76,39 @@ proc clock_arrival {pin_name} {
   return [expr {$latest * 1e12}]
 }
 
+# whether a tree buffer is driven from the clock port through buffers alone
+proc ungated_buffer {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 # useful skew: the clock pin moves to the output of the nearest tree buffer
-# that arrives about that much later at the slow corner
+# that arrives about that much later at the slow corner. A buffer behind a
+# clock gate is no candidate, since its clock stops with the gate's enable.
 proc delay_clock_pins {delays} {
   set block [ord::get_db_block]
   sta::worst_slack -max
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
+    if {[string match clkbuf_* [$inst getName]] && [ungated_buffer $inst]} {
       lappend buffers [list $inst [clock_arrival [$inst getName]/Y]]
     }
   }

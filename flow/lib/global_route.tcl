@@ -33,7 +33,11 @@ report_route groute
 # repair on the routed estimate, then reroute what moved
 repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 repair_timing -setup -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+# a level's settings may keep more hold margin than the default 10 ps
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
@@ -51,9 +55,8 @@ source flow/lib/report.tcl
 report_checks -path_delay max -group_path_count 40 -slack_max 0 -format end \
   > $report_dir/grt_violators.rpt
 
-# detailed routing starts only within 40 ps of setup closure, which is
-# about what setup gains from global to detailed routing
-if {[dict get $figures wns_ps] < -40} {
+# detailed routing starts only with setup met at global route
+if {[dict get $figures wns_ps] < 0} {
   flow_fail "setup misses by [format %.1f [expr {-[dict get $figures wns_ps]}]] ps at global route"
 }
 foreach corner $corners {

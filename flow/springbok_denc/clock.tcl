@@ -5,10 +5,51 @@ set_wire_rc -clock -layer M5
 # the partitions are left off the register tree and get a trunk of their own
 set block_pins [detach_macro_clocks clk]
 
-# LVT buffers, the leaves clustered at the default size
+# LVT buffers, the leaves clustered at the default size; the net repair
+# takes SLVT repeaters and dummy loads unless they are barred
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# the tree builder clusters no clock of 200 sinks or fewer, so the leaf
+# buffers of pclk stay at its H-tree's branch points in the middle channel,
+# up to 97 um of M2 and M3 from their registers; each one moves with its
+# dummy load to the middle of the registers that it drives
+set db_block [ord::get_db_block]
+foreach inst [$db_block getInsts] {
+  if {![string match clkbuf_*_pclk [$inst getName]]} {
+    continue
+  }
+  set moved [list $inst]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend moved [$iterm getInst]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq {}} {
+    continue
+  }
+  foreach one $moved {
+    $one setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+detailed_placement
 
 # one placed clock buffer, its input on net_in; returns its output net
 proc trunk_buffer {name master net_in x y} {
@@ -132,6 +173,80 @@ proc build_block_trunk {iterms port lead} {
 # partition's mean insertion delay at SS
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
+
+# the registers above the spine, in the middle channel and along the north
+# edge, are reached only up the channel from the tree's buffers on the
+# spine's edge, behind repeaters that -repair_clock_nets adds after the tree
+# is balanced, and arrive up to 60 ps late; their leaf buffers get a branch
+# of their own from the tree's root, a buffer for each twelve of them, with
+# delay buffers beside the root until they arrive within 12 ps of the mean
+set die [$db_block getDieArea]
+set spine_top [$die yMax]
+foreach inst [macro_insts] {
+  set y [[$inst getBBox] yMin]
+  if {$y > ([$die yMin] + [$die yMax]) / 2} {
+    set spine_top [expr {min($spine_top, $y)}]
+  }
+}
+set leaves {}
+foreach inst [$db_block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[string match clkbuf_leaf_*_clk [$inst getName]] && $y > $spine_top} {
+    lappend leaves [list $inst $x $y]
+  }
+}
+set root [$db_block findInst clkbuf_0_clk]
+lassign [$root getLocation] root_x root_y
+set feed_net [trunk_buffer clkchan_feed BUFx16f_ASAP7_75t_L [[$root findITerm Y] getNet] \
+  [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]] / [llength $leaves]}] \
+  [expr {[tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]] / [llength $leaves]}]]
+set leaves [lsort -integer -decreasing -index 2 $leaves]
+set channel_registers {}
+set old_nets {}
+for {set first 0} {$first < [llength $leaves]} {incr first 12} {
+  set group [lrange $leaves $first [expr {$first + 11}]]
+  set group_net [trunk_buffer clkchan_group_[expr {$first / 12}] BUFx12f_ASAP7_75t_L $feed_net \
+    [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / [llength $group]}] \
+    [expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 2}]] / [llength $group]}]]
+  foreach leaf $group {
+    set iterm [[lindex $leaf 0] findITerm A]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $group_net
+    foreach load [[[[lindex $leaf 0] findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend channel_registers [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+  }
+}
+# tree buffers and repeaters left without a load
+foreach net [lsort -unique $old_nets] {
+  while {[llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set in_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $in_net
+  }
+}
+set end [$db_block findInst clkchan_feed]
+for {set step 1} {$step <= 16} {incr step} {
+  detailed_placement
+  set registers [register_mean_arrival]
+  set channel [expr {[tcl::mathop::+ {*}[lmap pin $channel_registers {clock_arrival $pin}]] \
+    / [llength $channel_registers]}]
+  puts "cts: registers at [format %.1f $registers] ps, above the spine at [format %.1f $channel] ps"
+  if {$channel > $registers - 12} {
+    break
+  }
+  set end_in [[$end findITerm A] getNet]
+  [$end findITerm A] disconnect
+  set delayed [trunk_buffer clkchan_delay_$step BUFx4_ASAP7_75t_L $end_in $root_x $root_y]
+  [$end findITerm A] connect $delayed
+  set end [$db_block findInst clkchan_delay_$step]
+}
+
 build_block_trunk $block_pins clk 219
 
 # the crossbar's reply registers capture the partitions' outputs, which
@@ -187,4 +302,3 @@ foreach {pattern master count offset tolerance} [source flow/springbok_denc/skew
 
 set clock_pin_delays {}
 
-set hold_margin 10

@@ -13,3 +13,7 @@ set block_lefs [list $::env(SHARD_DIR)/denc_shard.lef]
 set block_libs {$::env(SHARD_DIR)/denc_shard_[string tolower $corner].lib}
 
 set place_density 0.62
+
+# the partitions' views give one arc an output for setup and hold, whose early
+# path the netlists read 12 ps sooner, so hold is repaired with more margin
+set hold_margin 20
