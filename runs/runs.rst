@@ -28,6 +28,9 @@ trials-3 grid part  56fb0d6+   global route      -27.8     -201.0    +10/+10   0
 trials-3 skew top   56fb0d6+   clock tree        0.0       0.0       +17/+10   n/a        n/a   n/a
 rebuild-1 partition 56fb0d6    sign-off run      -26.3     -2956.3   +20/+5    0          70    26,853
 rebuild-1 top       56fb0d6    sign-off run      -23.6     -525.5    -7/-3     0          841   29,970
+trials-4 part       02e227f    global route      +0.1      0.0       +19/+10   0          n/a   26,692
+trials-4 top        ec73ea3+   global route      +0.2      0.0       +39/+13   0          n/a   n/a
+route-3 partition   02e227f+   sign-off run      -24.7     -1156.4   +20/+7    0          0     26,692
 =================== ========== ================= ========= ========= ========= ========== ===== ================
 
-Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst, trials-4.rst, route-3.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.
