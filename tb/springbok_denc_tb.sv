@@ -2336,6 +2336,7 @@ module springbok_denc_tb;
   localparam int MERGE_FIRST_LATENCY = 17;
   localparam int MERGE_HIT_KEYS = 4;
   localparam int MERGE_LIMIT = 300;
+  localparam int MERGE_ROB_ENTRIES = 32;
 
   logic [63:0] merge_hit_keys [0:LANES-1][0:MERGE_HIT_KEYS-1];
   int merge_full_sets [0:LANES-1];
@@ -2457,6 +2458,14 @@ module springbok_denc_tb;
         for (int repeat_edge = 6; repeat_edge <= 13; repeat_edge++)
           merge_group(lanes_mask, 1 << repeat_edge, overflow[0]);
       end
+
+    // the overflow reply meets the write register at every ROB slot of every lane, since each slot has its
+    // own write logic. One new key before each group makes 19 keys a group, which steps edge 9 through all 32.
+    for (int shift = 0; shift < MERGE_ROB_ENTRIES; shift++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, random_key_in_shard(lane));
+      merge_group(8'hff, (1 << 8) | (1 << 9) | (1 << 10) | (1 << 11), 1);
+    end
     check_counters(-1);
   endtask
 
