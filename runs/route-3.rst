@@ -25,6 +25,11 @@ Unbuffered ports                 60               0
 Port skew at SS (ps)             within 50        53.0
 ================================ ================ ================
 
+IR drop
+-------
+
+The command reads 0.52% on VDD and 0.46% on VSS, both at ``u_way0`` in the south-west corner, fed from the 22 pin shapes of each rail on M8. With the top's drop of rebuild-1 (0.98% on VDD, 1.39% on VSS, on the former grid) the sums per rail are 1.50% and 1.85%, against 3%.
+
 Setup
 -----
 
@@ -46,7 +51,7 @@ The 22 data registers of the reply head, which drive ``srsp_*`` straight, are cl
 Mutants
 -------
 
-The run passes at 2 of 2 items. Six survivors are listed. One is in the new ROB code: the overflow flag of an entry completed as the write register writes it, stuck at 0. ``test=merge`` is being extended to check the overflow flag of every repeat merged into an overflowing entry.
+The run passes at 2 of 2 items. Six survivors are listed. One is in the new ROB code: the overflow flag of an entry completed as the write register writes it, stuck at 0. Since then ``test=merge`` walks that case through every ROB slot of every lane, and a copy of the RTL with one slot's flag stuck at 0 fails it on all eight lanes (commit 58fabb4). The mutation run was not repeated.
 
 Not run
 -------
