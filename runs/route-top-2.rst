@@ -11,8 +11,8 @@ Placement                +2.3             -5.5
 Clock tree, repaired     -23.3            -38.8
 Global route, repaired   -0.5 / TNS -0.5  +0.4 / TNS 0.0
 Hold at global route     +13.1 / -1.4     +43.9 / +19.7
-Final WNS / TNS          -23.6 / -525.5   not reached
-Final hold SS / FF       -6.8 / -2.8      not reached
+Final WNS / TNS          -23.6 / -525.5   -16.1 / -21.1
+Final hold SS / FF       -6.8 / -2.8      +30.6 / +8.7
 ======================== ================ ================
 
 Clock tree
@@ -34,9 +34,26 @@ At global route the heads of the far partitions reach ``u_shard0`` 571 ps after 
 Detailed routing
 ----------------
 
-Detailed routing ran with 12 threads beside the partition's sign-off run and a CI check, and went from 10,738 violations after its first pass to 2,083 and 1,720 after the next two, in 69 minutes. It was stopped there, unfinished, when the session's time for runs ended. rebuild-1's top needed eight passes and 77 minutes.
+Detailed routing ran with 12 threads beside the partition's sign-off run and a CI check. It went from 10,738 violations after its first pass to 2,083 and 1,720, and to 0 after its eighth, in 79 minutes. Final and GDS followed, the GDS with every partition's merged in.
+
+Final timing
+------------
+
+The flow's final report (extracted parasitics, SS) misses setup on two endpoints only. The reply paths into the crossbar, rebuild-1's 69 failures, pass. Hold passes at both corners, scan_in[5] included.
+
+The worst is a lane output: the egress register drives ``code_value[3]`` through four buffers of about 100 ps each across the east end of the spine, so the register stands far from its pin::
+
+   481.04 ^ code_value_..._DFFHQNx1/CLK
+   645.75 v place4545/Y (BUFx5_ASAP7_75t_SL)
+   753.76 v place4544/Y (BUFx5_ASAP7_75t_SL)
+   850.67 v wire3299/Y (BUFx12f_ASAP7_75t_SL)
+   952.65 v output6744/Y (BUFx2_ASAP7_75t_L)
+  -500.00  937.08   output external delay
+   -16.11   slack (VIOLATED)
+
+The second is a scan output in the functional mode, from ``u_shard3`` to ``scan_out[6]`` (-4.95 ps). Both are paths from a register to a port, which the routed ECO stage or a placement of the egress registers beside their pins can close.
 
 Not run
 -------
 
-The rest of detailed routing, extraction, the sign-off command and the own checks on this top.
+The sign-off command in full, the deck, IR drop and the own checks on this top.

@@ -31,7 +31,7 @@ rebuild-1 top       56fb0d6    sign-off run      -23.6     -525.5    -7/-3     0
 trials-4 part       02e227f    global route      +0.1      0.0       +19/+10   0          n/a   26,692
 trials-4 top        ec73ea3+   global route      +0.2      0.0       +39/+13   0          n/a   n/a
 route-3 partition   02e227f+   sign-off run      -24.7     -1156.4   +20/+7    0          0     26,692
-route-top-2 top     acf479b    detailed route    +0.4 grt  0.0 grt   +44/+20   0          n/a   25,922 grt
+route-top-2 top     acf479b    GDS               -16.1     -21.1     +31/+9    0          0     25,922 grt
 =================== ========== ================= ========= ========= ========= ========== ===== ================
 
 Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst, trials-4.rst, route-3.rst, route-top-2.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database.

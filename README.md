@@ -2,14 +2,14 @@
 
 Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out analytics accelerator. Each lane takes one 64-bit column value per cycle and returns, in arrival order, a 13-bit dictionary code with first-occurrence and overflow flags. One hardened shard partition, `denc_shard`, is placed eight times under the top level `springbok_denc`, which holds the request and reply crossbars and an APB register file. The block is implemented on ASAP7 at 1.0 GHz with 32 `fakeram_256x64` macros, four in each partition, one way each.
 
-![springbok_denc routed, with its eight partitions](runs/springbok_denc_final.png)
+![springbok_denc routed, with its eight partitions (route-top-2)](runs/springbok_denc_final.png)
 
 ## Status
 
 The design is **not signed off**. Two builds stand behind the figures below:
 
 - **rebuild-1** (runs/rebuild-1.rst): `make signoff` from a clean checkout of commit 56fb0d6, both levels to GDS, every own check and the sign-off command in full at both levels with `--record`.
-- **route-3 and route-top-2** (runs/route-3.rst, runs/route-top-2.rst): the RTL and flow of this landing, built by make in a working build (not a clean checkout) after the fixes below. The partition was routed and the sign-off command ran on it in full (without `--record`). The top reached global route with the new partition views, and its detailed routing did not finish in the session's time.
+- **route-3 and route-top-2** (runs/route-3.rst, runs/route-top-2.rst): the RTL and flow of this landing, built by make in a working build (not a clean checkout) after the fixes below. The partition was routed and the sign-off command ran on it in full (without `--record`). The top was routed with the new partition views (no router violation, GDS with the partitions merged in); the sign-off command has not run on it in full.
 
 The next step is a clean `make signoff` of this landing, which will replace both. The checks of `make test` passed on a clean clone of commit 58fabb4 with an empty HOME (6 of 6, 35 minutes on a loaded machine).
 
@@ -24,7 +24,7 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 Open (every miss is a row in signoff/pending):
 - Partition setup misses by 24.7 ps at SS after detailed routing took 25 ps from a global route at +0.1 ps, on the PMT's request issue and the cache fill compare (runs/route-3.rst). The routed ECO stage that repairs such paths on extracted parasitics is being written: on rebuild-1's partition it took -26.3 to -12.8 ps with 6 cells added and 58 resized, and it is not in the make chain yet.
 - The partition's reply head registers are clocked 53.0 ps after the mean (limit 50), behind a clock gate that is delayed so that its enable from `srsp_head_lane` meets it.
-- The top's figures at sign-off are still rebuild-1's (setup -23.6 ps, hold -7.4 ps at scan_in[5], slew, port skew, pclk slew, M6.W.2, levels). The fixes above are in route-top-2, which reached global route at +0.4 ps with hold at +43.9 ps (SS) and +19.7 ps (FF), and whose detailed routing did not finish.
+- The top's figures at sign-off are still rebuild-1's (setup -23.6 ps, hold -7.4 ps at scan_in[5], slew, port skew, pclk slew, M6.W.2, levels). The fixes above are in route-top-2, whose flow reads -16.1 ps (TNS -21.1 ps, two register-to-port paths: an egress register far from its `code_value` pin, and a scan output) with hold at +30.6 ps (SS) and +8.7 ps (FF); the reply paths pass.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 550 ps target (implementation plan, section Clock trees).
 - Mutant survivors: six in the partition's run of route-3, one of them in the new ROB code (the overflow flag of an entry completed by a reply as it is written, in one ROB slot); `test=merge` now walks that case through every slot of every lane and fails on such a mutant (commit 58fabb4), and the mutation run has not been repeated since. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
@@ -38,8 +38,8 @@ Figures come from the run that the table names. Figures through a macro path res
 |---|---|---|---|
 | Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | WNS -24.7 ps, TNS -1,156 ps at SS (336 of 8,033 endpoints); +68.4 ps at TT (estimate) | runs/route-3.rst |
 | Hold, partition, routed | slack not negative at SS and FF | +20.2 ps SS, +7.5 ps FF | runs/route-3.rst |
-| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | rebuild-1: WNS -23.6 ps, TNS -525.5 ps (partitions by their views); route-top-2 at global route: +0.4 ps, TNS 0 (its detailed routing did not finish) | runs/rebuild-1.rst, runs/route-top-2.rst |
-| Hold, top, routed | slack not negative at SS and FF | rebuild-1: -7.4 ps SS (scan_in[5]), -2.8 ps FF; route-top-2 at global route: +43.9 ps SS, +19.7 ps FF | runs/rebuild-1.rst, runs/route-top-2.rst |
+| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | rebuild-1: WNS -23.6 ps, TNS -525.5 ps (partitions by their views); route-top-2 (the flow's final report, partitions by their views): WNS -16.1 ps, TNS -21.1 ps on two register-to-port paths | runs/rebuild-1.rst, runs/route-top-2.rst |
+| Hold, top, routed | slack not negative at SS and FF | rebuild-1: -7.4 ps SS (scan_in[5]), -2.8 ps FF; route-top-2 (the flow's final report): +30.6 ps SS, +8.7 ps FF | runs/rebuild-1.rst, runs/route-top-2.rst |
 | Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | rebuild-1: setup -30.4 ps at SS in func; hold -28.1 ps SS from scan_in[5] as the check then counted it (sign-off reads -7.4 ps; the check now takes sign-off's port reference), -6.3 ps FF at a partition output into the request crossbar | `make check-flat-timing`, runs/rebuild-1.rst |
 | Hit keys per cycle | at least 8 | 8.000 | bench `test=workload`, route-3 run |
 | Miss keys per cycle | at least 4 | 4.778 | bench `test=workload`, route-3 run |
