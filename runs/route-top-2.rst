@@ -53,7 +53,18 @@ The worst is a lane output: the egress register drives ``code_value[3]`` through
 
 The second is a scan output in the functional mode, from ``u_shard3`` to ``scan_out[6]`` (-4.95 ps). Both are paths from a register to a port, which the routed ECO stage or a placement of the egress registers beside their pins can close.
 
+Sign-off timing
+---------------
+
+The sign-off command ran its timing groups on this top (``--only slack,clocks,electrical``, 14 minutes)::
+
+   OPEN  slack     output_setup/func/SS: -0.01627 ns ... to code_value[3]; 2 of 187 endpoints miss
+   OPEN  clocks    slew/func/TT: 119.62 ps (at most 60), presetn_DFFHQNx1_ASAP7_75t_L_D/CLK; 4 of 3894 pins over
+   OPEN  electrical slew/func/SS: 19 pins over; worst u_request_xbar/sreq_tag_INVx1_ASAP7_75t_L_Y_205/Y 0.3784 ns
+
+Hold passes in both modes at every corner (+8.7 ps), and so does port skew, where ``u_counters/snapshot_request`` stood 61.2 ps off in rebuild-1. The pclk leaf that feeds the presetn synchronizer now sits at the centre of all its registers and far from these four pins.
+
 Not run
 -------
 
-The sign-off command in full, the deck, IR drop and the own checks on this top.
+The rest of the sign-off command (the deck, IR drop, LVS, gate-level simulation and the others) and the own checks on this top.

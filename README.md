@@ -24,7 +24,7 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 Open (every miss is a row in signoff/pending):
 - Partition setup misses by 24.7 ps at SS after detailed routing took 25 ps from a global route at +0.1 ps, on the PMT's request issue and the cache fill compare (runs/route-3.rst). The routed ECO stage that repairs such paths on extracted parasitics is being written: on rebuild-1's partition it took -26.3 to -12.8 ps with 6 cells added and 58 resized, and it is not in the make chain yet.
 - The partition's reply head registers are clocked 53.0 ps after the mean (limit 50), behind a clock gate that is delayed so that its enable from `srsp_head_lane` meets it.
-- The top's figures at sign-off are still rebuild-1's (setup -23.6 ps, hold -7.4 ps at scan_in[5], slew, port skew, pclk slew, M6.W.2, levels). The fixes above are in route-top-2, whose flow reads -16.1 ps (TNS -21.1 ps, two register-to-port paths: an egress register far from its `code_value` pin, and a scan output) with hold at +30.6 ps (SS) and +8.7 ps (FF); the reply paths pass.
+- Top, route-top-2 with the sign-off command's timing groups only (slack, clocks, electrical): setup misses by 16.3 ps on 2 output endpoints, 19 pins are over the slew limit (request crossbar inverters on the spine), and 4 pclk pins at the presetn synchronizer have 119.6 ps of slew at TT; hold and port skew pass. The deck, IR drop and the rest of the command have not run on this top, so M6.W.2 and levels stay open from rebuild-1. The fixes above are in route-top-2, whose flow reads -16.1 ps (TNS -21.1 ps, two register-to-port paths: an egress register far from its `code_value` pin, and a scan output) with hold at +30.6 ps (SS) and +8.7 ps (FF); the reply paths pass.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 550 ps target (implementation plan, section Clock trees).
 - Mutant survivors: six in the partition's run of route-3, one of them in the new ROB code (the overflow flag of an entry completed by a reply as it is written, in one ROB slot); `test=merge` now walks that case through every slot of every lane and fails on such a mutant (commit 58fabb4), and the mutation run has not been repeated since. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
