@@ -146,7 +146,8 @@ $(2)/9_route.odb: $(call COMMON,$(1)) $(call hashed,$(2)/8_grt.odb flow/lib/rout
 	  $(OPENROAD) flow/lib/route.tcl |& tee $(2)/logs/9_route.log
 
 $(2)/10_eco.odb: $(call COMMON,$(1)) \
-                $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/eco_route.tcl $$(SDC_$(1)) $(3))
+                $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/eco_route.tcl flow/$(1)/eco.tcl \
+                  $$(SDC_$(1)) $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/eco_route.tcl |& tee $(2)/logs/10_eco.log
 

@@ -6,68 +6,304 @@ file mkdir $report_dir
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
   [get_lib_cells DFFHQx4*] [get_lib_cells ICG*]]
 
-# extracted parasitics, annotated to each corner on its own
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC)
+
+# extraction reorders every wire and drops the router's patches, so each
+# wire is kept meanwhile as its net's global wire and put back after; the
+# extracted values stay out of the database
 proc annotate {} {
   global corners kit_dir out_dir
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+      set copy [odb::dbWire_create $net 1]
+      $copy append $wire
+      lappend kept $net $copy [$net isWireOrdered]
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $out_dir/eco.spef
+  [ord::get_db_block] destroyParasitics [[ord::get_db_block] getNets]
+  foreach {net copy ordered} $kept {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+    $net setWireOrdered $ordered
+  }
   foreach corner $corners {
     read_spef -corner $corner $out_dir/eco.spef
   }
 }
 
-proc report_eco {label} {
+proc figures {label} {
   global corners
-  puts "$label: wns_ps [format %.1f [sta::worst_slack -max]]"
-  puts "$label: tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  set figures {}
   foreach corner $corners {
-    puts "$label: hold_[string tolower $corner]_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+    set name [string tolower $corner]
+    lappend figures \
+      wns_${name}_ps [format %.1f [sta::worst_slack -max -corner $corner]] \
+      tns_${name}_ps [format %.1f [sta::total_negative_slack -max -corner $corner]] \
+      hold_${name}_ps [format %.1f [sta::worst_slack -min -corner $corner]]
   }
+  lappend figures slew_violations [sta::max_slew_violation_count] \
+    cap_violations [sta::max_capacitance_violation_count]
+  foreach {key value} $figures {
+    puts "$label: $key $value"
+  }
+  return $figures
 }
 
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
-annotate
-report_eco routed
+proc cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
 
-# slew with a margin for the extracted wires, then setup and hold
+proc connections {} {
+  set connections {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+proc wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set entries {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend entries [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set wires [$net getName] $entries
+  }
+  return $wires
+}
+
+annotate
+set routed [figures routed]
+set cells_before [cells]
+set connections_before [connections]
+set wires_before [wires]
+
+# slew and load with a margin for the new wires, setup by sizing before
+# buffering, then hold and the level's own steps
 remove_fillers
-repair_design -slew_margin 20 -cap_margin 10 -max_utilization 75
-repair_timing -setup -setup_margin 5 -skip_pin_swap -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
-detailed_placement
-check_placement -verbose
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
+  -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+set eco_routed 1
+source flow/$block/eco.tcl
 global_connect
 
-# every signal wire is routed again on a new global route, since a router
-# started on the old wires with guides for the changed nets only diverged
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# only new and resized cells move
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "eco: $rerouted nets rerouted"
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-pin_access
-global_route -congestion_report_file $report_dir/eco_congestion.rpt
-repair_antennas -iterations 5
-global_connect
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  flow_fail "nets left unrouted after the eco"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-set drc [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc]]
-close $drc
-puts "eco: violations $violations"
+check_placement -verbose
+
+set cells_after [cells]
+set inserted {}
+set resized {}
+set changed {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend inserted $name
+    dict set changed $name 1
+  } elseif {$cell ne [dict get $cells_before $name]} {
+    if {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
+      lappend resized $name
+    }
+    dict set changed $name 1
+  }
+}
+set removed [lmap name [dict keys $cells_before] {
+  if {[dict exists $cells_after $name]} continue
+  set name
+}]
+
+# only the nets whose pins changed or moved lose their wires
+set rerouted {}
+dict for {name pins} [connections] {
+  set dirty [expr {![dict exists $connections_before $name] ||
+                   $pins ne [dict get $connections_before $name]}]
+  foreach pin $pins {
+    if {[dict exists $changed [file dirname $pin]]} {
+      set dirty 1
+    }
+  }
+  if {$dirty} {
+    dict set rerouted $name pins
+  }
+}
+foreach name [dict keys $rerouted] {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $inserted] cells inserted, [llength $resized] resized,\
+  [llength $removed] removed, [dict size $rerouted] nets to reroute"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# the router's own schedule sweeps the whole block three times, each as
+# dear as half a full route, since it finds markers all over the wires it
+# reads back. Two sweeps that keep routed nets (rip-up mode 3) route the
+# open nets, then only the steps of that schedule that work at markers
+# (mode 0) follow. step_dr takes clip size, offset, maze iterations, shape,
+# marker and fixed shape costs, marker decay, rip-up mode and guides
+proc route_open_nets {drc_report} {
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  if {[detailed_route_num_drvs] > 0} {
+    drt::step_dr 7 -2 3 8 8 8 0.95 3 1
+  }
+  foreach {shape fixed} {8 16 16 24 32 80} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      if {[detailed_route_num_drvs] > 0} {
+        drt::step_dr 7 $offset 8 $shape 32 $fixed 0.95 0 0
+      }
+    }
+  }
+  drt::step_end
+}
+
+# a pin that the new cells leave without access stops the router with
+# DRT-1231, on nets the eco never touched: their wires go too, and the
+# router starts again
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {route_open_nets $report_dir/eco_drc.rpt} error]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$error ne "DRT-1231" || $pins eq {} || [incr attempts] > 3} {
+    flow_fail "detailed route: $error"
+  }
+  foreach {line pin} $pins {
+    set term [[ord::get_db_block] findITerm $pin]
+    if {$term eq "NULL"} {
+      set term [[ord::get_db_block] findBTerm $pin]
+    }
+    set net [$term getNet]
+    puts "eco: $pin without access, [$net getName] rerouted"
+    dict set rerouted [$net getName] access
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations < 0} {
+  flow_fail "no violation count from the router"
+}
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: violations $violations, unrouted nets $unrouted"
+
+# the router moves neighbouring wires as well
+dict for {name wire} [wires] {
+  if {![dict exists $rerouted $name] && (![dict exists $wires_before $name] ||
+      $wire ne [dict get $wires_before $name])} {
+    dict set rerouted $name router
+  }
+}
+
+# fill as the final stage does
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply {VDD VSS}
+check_constrained
 
 annotate
-report_eco eco
+set eco [figures eco]
+
+set record [open $report_dir/eco_changes.txt w]
+puts $record [format "%-20s %10s %10s" figure routed eco]
+foreach {key value} $routed {
+  puts $record [format "%-20s %10s %10s" $key $value [dict get $eco $key]]
+}
+puts $record [format "%-20s %10s %10s" router_violations - $violations]
+puts $record [format "%-20s %10s %10s" unrouted_nets - $unrouted]
+
+puts $record "\ninserted cells [llength $inserted]"
+foreach name [lsort $inserted] {
+  set inst [[ord::get_db_block] findInst $name]
+  set net -
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [[$iterm getNet] getName]
+    }
+  }
+  puts $record "$name [[$inst getMaster] getName] $net"
+}
+puts $record "\nresized cells [llength $resized]"
+foreach name [lsort $resized] {
+  puts $record "$name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
+}
+puts $record "\nremoved cells [llength $removed]"
+foreach name [lsort $removed] {
+  puts $record "$name [lindex [dict get $cells_before $name] 0]"
+}
+set causes [dict values $rerouted]
+puts $record "\nrerouted nets [dict size $rerouted]: pins changed or moved\
+  [llength [lsearch -all -exact $causes pins]], pin access [llength [lsearch -all -exact $causes access]],\
+  moved by the router [llength [lsearch -all -exact $causes router]]"
+foreach name [lsort [dict keys $rerouted]] {
+  puts $record "$name [dict get $rerouted $name]"
+}
+close $record
+
+if {$violations > 0 || $unrouted > 0} {
+  flow_fail "$violations router violations and $unrouted unrouted nets after the eco"
+}
 
 write_db $out_dir/10_eco.odb

@@ -1,4 +1,9 @@
-# hold with the margin that flat timing takes from a block, then leakage
-# back from paths with slack, LVT cells to RVT first
-repair_timing -hold -hold_margin 6 -max_utilization 75
-repair_timing -recover_power 100 -max_utilization 75
+# hold with the top's margin from its setup, which covers the partitions'
+# views as well as what flat timing takes from a block
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+
+# leakage back from paths with slack, LVT cells to RVT first; not on a
+# routed block, where each resized cell costs its nets a new route
+if {![info exists eco_routed]} {
+  repair_timing -recover_power 100 -max_utilization 75
+}
