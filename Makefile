@@ -151,10 +151,11 @@ $(2)/10_eco.odb: $(call COMMON,$(1)) \
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/eco_route.tcl |& tee $(2)/logs/10_eco.log
 
+# the final stage takes the routed ECO's database
 $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.png &: $(call COMMON,$(1)) \
-    $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
+    $(call hashed,$(2)/10_eco.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
       $$(SDC_$(1)) $(3))
-	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
+	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/10_eco.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/final.tcl |& tee $(2)/logs/final.log
 
 $(2)/final.gds: $(KIT) $(call hashed,$(2)/final.def flow/lib/gds.py $(4))

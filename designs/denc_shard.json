@@ -10,6 +10,7 @@
     "rtl/denc_lane.sv",
     "rtl/denc_reply_arbiter.sv",
     "rtl/denc_sram_way.sv",
+    "rtl/denc_late_select.sv",
     "rtl/denc_shard_table.sv",
     "rtl/denc_shard.sv"
   ],

@@ -107,6 +107,9 @@ module denc_shard_table (
   logic [7:0]  own_rivals;
   logic        pop;
   logic        head_take;
+  logic [10:0] queue_popped;
+  logic [10:0] queue_held;
+  logic [10:0] queue_next;
 
   logic        request_clk;
   logic        lookup_clk;
@@ -382,7 +385,6 @@ module denc_shard_table (
   assign pop = head_valid && ((own_rivals & own_ahead) == 8'd0);
 
   // reply queue
-  assign head_take = !head_valid || pop;
   assign buffer_empty = (buffer_count == 3'd0);
   assign buffer_read_step = (buffer_read_ptr == 3'd4) ? 3'd0 : buffer_read_ptr + 3'd1;
   assign buffer_write_step = (buffer_write_ptr == 3'd4) ? 3'd0 : buffer_write_ptr + 3'd1;
@@ -408,31 +410,35 @@ module denc_shard_table (
     end
   end
 
-  // both outcomes come from registered state and the late grant picks one
-  always_ff @(posedge clk) begin
+  // Both outcomes come from registered state and the late grant picks one.
+  // The pick sits in a module of its own, because synthesis otherwise folds
+  // the grant into the next-state logic and the heads' path grows by half.
+  always_comb begin
+    queue_popped = {1'b1, !buffer_empty || result_valid,
+                    buffer_empty ? buffer_read_ptr : buffer_read_step,
+                    (result_valid && !buffer_empty) ? buffer_write_step : buffer_write_ptr,
+                    (!result_valid && !buffer_empty) ? buffer_count - 3'd1 : buffer_count};
+    queue_held = {!head_valid, head_valid || result_valid,
+                  buffer_read_ptr,
+                  (result_valid && head_valid) ? buffer_write_step : buffer_write_ptr,
+                  (result_valid && head_valid) ? buffer_count + 3'd1 : buffer_count};
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      buffer_read_ptr <= 3'd0;
-      buffer_write_ptr <= 3'd0;
-      buffer_count <= 3'd0;
-    end else if (pop) begin
-      head_valid <= !buffer_empty || result_valid;
-      if (!buffer_empty) begin
-        buffer_read_ptr <= buffer_read_step;
-      end
-      if (result_valid && !buffer_empty) begin
-        buffer_write_ptr <= buffer_write_step;
-      end
-      if (!result_valid && !buffer_empty) begin
-        buffer_count <= buffer_count - 3'd1;
-      end
-    end else begin
-      head_valid <= head_valid || result_valid;
-      if (result_valid && head_valid) begin
-        buffer_write_ptr <= buffer_write_step;
-        buffer_count <= buffer_count + 3'd1;
-      end
+      queue_popped[9:0] = 10'd0;
+      queue_held[9:0] = 10'd0;
     end
+  end
+
+  denc_late_select #(.WIDTH(11)) u_pop_select (
+    .select     (pop),
+    .when_set   (queue_popped),
+    .when_clear (queue_held),
+    .result     (queue_next)
+  );
+
+  assign head_take = queue_next[10];
+
+  always_ff @(posedge clk) begin
+    {head_valid, buffer_read_ptr, buffer_write_ptr, buffer_count} <= queue_next[9:0];
   end
 
   assign srsp_valid = head_valid;

@@ -3,7 +3,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M8
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+# M5 straps every 5.4 um: at 2.7 um their stacks from M2 took the M3 and M4
+# tracks, and routed wire moved to M3 (route-3); the drop read 0.52% there
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 
 # M6 and M8 both run east-west, so each M8 strap lies in a gap between M6

@@ -13,3 +13,7 @@ set block_lefs {}
 set block_libs {}
 
 set place_density 0.62
+
+# detailed routing took 25 ps from global route's slack in route-3, so setup
+# is repaired to 15 ps at the clock tree and global route
+set setup_margin 15

@@ -186,7 +186,12 @@ estimate_parasitics -placement
 delay_clock_pins $clock_pin_delays
 report_tree tree
 
-repair_timing -setup -max_utilization 75
+# a level's settings may repair setup to a margin that detailed routing
+# then uses up
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
+repair_timing -setup -setup_margin $setup_margin -max_utilization 75
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 global_connect
 detailed_placement

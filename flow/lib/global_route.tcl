@@ -32,7 +32,12 @@ report_route groute
 
 # repair on the routed estimate, then reroute what moved
 repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
-repair_timing -setup -max_utilization 75
+# a level's settings may repair setup to a margin that detailed routing
+# then uses up
+if {![info exists setup_margin]} {
+  set setup_margin 0
+}
+repair_timing -setup -setup_margin $setup_margin -max_utilization 75
 # a level's settings may keep more hold margin than the default 10 ps
 if {![info exists hold_margin]} {
   set hold_margin 10
