@@ -89,7 +89,7 @@ $(2)/4_pdn.odb: $(call COMMON,$(1)) $(call hashed,$(2)/3_floorplan.odb flow/lib/
 
 $(2)/5_gpl.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/4_pdn.odb flow/lib/global_place.tcl flow/lib/stitch.tcl \
-                  flow/$(1)/chains.tcl $$(SDC_$(1)) $(VARS)/$(1).files $(3))
+                  flow/$(1)/chains.tcl $(wildcard flow/$(1)/ports.tcl) $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/4_pdn.odb SDC=$$(SDC_$(1)) \
 	  $(OPENROAD) flow/lib/global_place.tcl |& tee $(2)/logs/5_gpl.log
 

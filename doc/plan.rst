@@ -156,7 +156,7 @@ In the compare cycle the request checks the four read words and the two inserts 
 
 The macros are single-port, so the insert buffer writes its way in a cycle without a read. Whether a cycle reads or writes is decided from registered state, so the compare result never reaches the macro enables in the same cycle. When the insert buffer and the result register both hold an insert, the request flop holds for one cycle, the buffer is written, and the result register's insert moves into the buffer (the drain stall). When the result register holds an insert and the buffer is empty, the insert simply moves into the buffer. No more than two inserts are unwritten during any compare.
 
-Every result enters the reply queue. The reply queue's head register is the first stage of the reply crossbar.
+Every result enters the reply queue. The reply queue's head register is the first stage of the reply crossbar. The queue's next state (head valid, read and write pointers, count) and the head gate's enable are computed for both outcomes from registered state, and the pop, which depends on the other partitions' heads, selects one of them in ``denc_late_select``. Synthesis keeps that module whole, so the pop stays the last gate on the path from the heads' pins. Folded into the next-state logic, the path took about 340 ps from the pins, and the heads' 560 ps budget left none to spare.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -262,12 +262,12 @@ Mode      ``clk``   ``pclk``   Held
 
 ``clk`` and ``pclk`` are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV derates on cells and nets. The macros have a typical view only and are derated by 10%, so every figure that includes a macro path is an estimate.
 
-Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``denc_clock_gate``, instantiated in the RTL with SE on ``scan_en``, and synthesis infers none. The partition has five: the lane's reply flop (enabled by ``lrsp_valid``), and the shard table's request flop, lookup register, result register and reply head register, each enabled by its load condition. The reply head's gate takes its enable from the other partitions' heads late in the cycle (section Port budgets), so the partition's clock script clocks it 45 ps after the tree buffer that would otherwise drive it. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers and then through chain (i mod 2) of partition i / 2, and chain 16 holds the ``pclk`` domain.
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``denc_clock_gate``, instantiated in the RTL with SE on ``scan_en``, and synthesis infers none. The partition has five: the lane's reply flop (enabled by ``lrsp_valid``), and the shard table's request flop, lookup register, result register and reply head register, each enabled by its load condition. The reply head's gate takes its enable from the other partitions' heads late in the cycle (section Port budgets). The tree builder hung the head's 22 registers two buffer levels below the gate, 88 ps after its clock pin, so a gate clocked late enough for its enable put those port registers 53 ps after the mean. The partition's clock script therefore removes that branch, sizes the gate up to ``ICGx4_ASAP7_75t_L`` to drive the registers itself, and clocks it 55 ps after the tree buffer that would otherwise drive it. The head registers then arrive about 20 ps after the mean. Scan chains never mix clock domains. Each partition has two chains on its own ``scan_in`` and ``scan_out`` ports. At the top, chains 0 to 15 run through the top's own ``clk`` registers, then through chain (i mod 2) of partition i / 2, and end on the top register of their segment nearest the ``scan_out`` pin, so that no partition's chain output has to cross the die within the output budget. Chain 16 holds the ``pclk`` domain.
 
 Clock trees
 -----------
 
-Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 219 ps (within 12 ps). Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
+Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 219 ps, within 14 ps, which is half the step of one delay buffer. Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
 
 The top therefore cannot meet the 350 ps insertion target, and has a target of its own, 550 ps at SS. The partition keeps 350 ps. The trunk climbs the channel from the port on M5 to the centre of the spine and runs along it on M4 and M6, about 413 um of routed wire to the outermost pairs of pins. In the routed top of runs/rebuild-1.rst it reached the pins at 246.5 to 264.5 ps at SS (0.64 ps/um over the whole path, 0.47 ps/um in its three long stages).
 
@@ -281,7 +281,7 @@ margin for the balance tolerance and rerouting       25
 target, rounded up                                   550
 ==================================================== ======
 
-Register groups whose clock is delayed on purpose are listed in one file, ``flow/springbok_denc/skew_groups.tcl``, which the top's clock script and ``make check-clock-tree`` both read. The only group is the reply crossbar's stage 2 registers (``u_reply_xbar/lrsp_*``), whose data arrive from the partitions across the spine. Two BUFx4 cells go ahead of each of their leaf nets, for a designed offset of 55 ps over the other registers' mean at SS, held within 20 ps (estimated by inserting the cells into the clock-tree database of rebuild-1, with placement parasitics). The check holds the skew limit and the insertion target over the registers outside the groups. Each group's mean offset must match its designed value within the tolerance and its own spread must stay within 80 ps, so unplanned skew still fails.
+Register groups whose clock is delayed on purpose are listed in one file, ``flow/springbok_denc/skew_groups.tcl``, which the top's clock script and ``make check-clock-tree`` both read. The only group is the reply crossbar's stage 2 registers (``u_reply_xbar/lrsp_*``), whose data arrive from the partitions across the spine. Two BUFx4 cells go ahead of each of their leaf nets, for a designed offset of 55 ps over the other registers' mean at SS, held within 20 ps (estimated by inserting the cells into the clock-tree database of rebuild-1, with placement parasitics). The second group is the lanes' ``key_ready`` registers. Their next state comes from ``key_valid`` at the west edge, while the placer puts them near the middle of the spine, and at global route their clock came 45 to 50 ps before the mean, so the path from the pin missed by 11 to 12 ps in two trials. One BUFx4 goes ahead of each of their leaf nets, for a designed offset of 25 ps within 20 ps. The check holds the skew limit and the insertion target over the registers outside the groups. Each group's mean offset must match its designed value within the tolerance and its own spread must stay within 80 ps, so unplanned skew still fails.
 
 Port budgets
 ------------
@@ -306,11 +306,11 @@ Floorplan
 
 The top is a rectangle of 438.9 by 321.0 um (1.37:1), which follows from four partitions of 97.0 um and three channels of 11.9 um across, two partitions of 122.9 um and a spine of 60.2 um up, and the margins for the ports and the power ring. The eight partitions stand in two rows of four with channels of at most 12 um, and a horizontal spine of about 60 um between the rows holds the crossbars, the ingress and egress registers, the register file and the repeaters. Partitions 0 to 3 form the lower row from west to east and 4 to 7 the upper row. The upper row is mirrored about the x axis so that every partition's pin edge faces the spine. Above a partition the top routes only vertically on M7, so all east-west traffic runs in the spine. The central cut of the spine carries about 1,100 signals, which sets its height on M4 and M6.
 
-Key pins are on the west edge within the spine's height, code pins on the east edge within the spine's height, APB pins on the north edge, and clock, reset and scan pins on the south edge.
+Key pins are on the west edge within the spine's height, code pins on the east edge within the spine's height, APB pins on the north edge, and clock, reset and scan pins on the south edge. The egress registers, which drive the code pins with half the period as the output budget, are placed 3 um inside the east edge at their pins' height after global placement, so that the wire across the spine falls in the path into them, which has the whole period.
 
 The partition was synthesized at every cache depth from 8 to 24 in steps of four, and ``CACHE_DEPTH`` is set to 12, the depth whose count comes nearest the planned 23,000 cells (runs/synth-depth.rst). At that depth it holds 22,931 cells (3,309 um2) and four macros of 16.72 by 42 um (2,809 um2). At 53% starting utilization (cells and macros over the core) the core is 11,543 um2. Its width is the square root of the core area over 1.25, 96.1 um, which leaves room for the 90.9 um macro row and gives the top its 1.4:1 outline. The core is therefore 96.1 um wide and 120.2 um tall, in a die of 97.0 by 122.9 um. All signal pins are on the spine edge, on M5. The four macros stand in one row along the far edge, flush with the core edge, as two facing pairs (way 0 flipped, way 1, way 2 flipped, way 3) with about 12 um between the pins of each pair. The way compare of each pair sits in its channel, and the free-way select and the insert bypass sit just above the macro row. The front end (hash, local cache, PMT and ROB) fills the spine side.
 
 Power
 -----
 
-The partition grid has M1 and M2 rails, vertical M5 straps (0.12 um at a pitch of 2.7 um), horizontal M6 straps (0.288 um at 5.4 um) and horizontal M8 straps (0.6 um at 5.4 um) that carry its supply pins. Each M8 strap lies between two M6 pairs and is joined to the M5 straps by via stacks that leave M7 free for the top's signals. The M8 straps are 0.6 um wide because the M6 pad of each stack is as tall as the strap is wide, and M6 may be at most 640 nm tall. The rails carry the cells' current to the nearest M5 strap, and the M5 pitch sets most of the partition's drop. The macros' M4 supply pins are crossed by M5 straps at 2.7 um, which are joined to M6 and, through stacks, to the M8 straps above the macros. The top has M9 straps over the whole die and M8 straps of the partition's size and pitch in the spine and channels, joined to the partitions' M8 pins. The static IR-drop limit of 3% per rail is shared out as 1% inside a partition and 2% in the top grid, since the drops of the two levels add. Each macro is assumed to draw 2.0 mW.
+The partition grid has M1 and M2 rails, vertical M5 straps (0.12 um at a pitch of 5.4 um), horizontal M6 straps (0.288 um at 5.4 um) and horizontal M8 straps (0.6 um at 5.4 um) that carry its supply pins. Each M8 strap lies between two M6 pairs and is joined to the M5 straps by via stacks that leave M7 free for the top's signals. The M8 straps are 0.6 um wide because the M6 pad of each stack is as tall as the strap is wide, and M6 may be at most 640 nm tall. The rails carry the cells' current to the nearest M5 strap, and the M5 pitch sets most of the partition's drop. At 2.7 um the straps' via stacks from M2 took so many M3 and M4 tracks that routed wire moved to M3 and detailed routing lost 25 ps (runs/route-3.rst), while the drop was 0.52% against the 1% share, so the pitch is 5.4 um. The macros' M4 supply pins are crossed by M5 straps at 2.7 um, which are joined to M6 and, through stacks, to the M8 straps above the macros. The top has M9 straps over the whole die and M8 straps of the partition's size and pitch in the spine and channels, joined to the partitions' M8 pins. The static IR-drop limit of 3% per rail is shared out as 1% inside a partition and 2% in the top grid, since the drops of the two levels add. Each macro is assumed to draw 2.0 mW.

@@ -1,3 +1,7 @@
+# the egress registers first move beside their ports, so that the chains
+# follow where they will stand
+source flow/springbok_denc/ports.tcl
+
 # chains 0 to 15 run through the top's own clk flops and then through the
 # partitions' chains, chain 16 holds the pclk flops
 set top [ord::get_db_block]
@@ -25,6 +29,33 @@ foreach flop $core_flops {
   lset columns $column [concat [lindex $columns $column] [list $flop]]
 }
 
+# A partition's scan output left 260 ps of top wire to its port, and
+# scan_out[6] missed its 500 ps budget by 5 ps in route-top-2, so each chain
+# ends on the top flop of its segment nearest to the port, which is clocked
+# at the top's mean and launches the whole way in time. No first
+# synchronizer stage ends a chain.
+proc terminal_flop {flops port} {
+  set box [$port getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach flop $flops {
+    if {[first_stage $flop]} {
+      continue
+    }
+    set fbox [$flop getBBox]
+    set distance [expr {abs([$fbox xMin] - $px) + abs([$fbox yMin] - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no top flop can end the chain at [$port getName]"
+  }
+  return $best
+}
+
 foreach column {0 1 2 3} {
   set by_height [lsort -integer -index 1 [lmap flop [lindex $columns $column] {
     list $flop [[$flop getBBox] yMin]
@@ -39,8 +70,12 @@ foreach column {0 1 2 3} {
       set segment [lrange $order [expr {$bit * $length}] [expr {($bit + 1) * $length - 1}]]
       set partition [$top findInst "u_shard$shard"]
       set source [[$top findBTerm "scan_in\[$chain\]"] getNet]
+      set sink [$top findBTerm "scan_out\[$chain\]"]
+      set last [terminal_flop $segment $sink]
+      set segment [lsearch -all -inline -not -exact $segment $last]
       stitch $source $segment [$partition findITerm "scan_in\[$bit\]"]
-      puts "chains: chain $chain, [llength $segment] top flops, then u_shard$shard"
+      stitch [[$partition findITerm "scan_out\[$bit\]"] getNet] [list $last] $sink
+      puts "chains: chain $chain, [llength $segment] top flops, then u_shard$shard, then [$last getName]"
     }
   }
 }

@@ -18,6 +18,7 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # up to 97 um of M2 and M3 from their registers; each one moves with its
 # dummy load to the middle of the registers that it drives
 set db_block [ord::get_db_block]
+set pclk_leaves {}
 foreach inst [$db_block getInsts] {
   if {![string match clkbuf_*_pclk [$inst getName]]} {
     continue
@@ -48,6 +49,67 @@ foreach inst [$db_block getInsts] {
     $one setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   }
+  lappend pclk_leaves $inst
+}
+
+# A leaf whose registers stand apart keeps long wires from its centre: in
+# route-top-2 the 4 pins of the presetn synchronizer were 119.6 ps of slew
+# at TT. Registers more than 25 um from their leaf buffer get a buffer of
+# the same kind at their own centre, fed from the leaf's input, one for each
+# group of them within 50 um.
+proc split_far_sinks {inst radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] bx by
+  set far {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {hypot($x - $bx, $y - $by) > $radius * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set count 0
+  while {$far ne {}} {
+    lassign [lindex $far 0] seed sx sy
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      if {hypot($x - $sx, $y - $sy) <= 2 * $radius * $dbu} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set gx 0.0
+    set gy 0.0
+    foreach sink $group {
+      set gx [expr {$gx + [lindex $sink 1] / double([llength $group])}]
+      set gy [expr {$gy + [lindex $sink 2] / double([llength $group])}]
+    }
+    set name [$inst getName]_far$count
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    $buffer setLocation [expr {int($gx)}] [expr {int($gy)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "clock: [llength $group] pclk registers from [$inst getName] to $name"
+    incr count
+  }
+}
+foreach inst $pclk_leaves {
+  split_far_sinks $inst 25
 }
 detailed_placement
 
@@ -142,7 +204,10 @@ proc build_block_trunk {iterms port lead} {
     set error [expr {$blocks - ($registers - $lead)}]
     puts "cts: registers at [format %.1f $registers] ps, blocks at [format %.1f $blocks] ps,\
       [format %.1f $error] ps late"
-    if {abs($error) <= 12} {
+    # a delay buffer moves the error by about 26 ps, so half of that is as
+    # close as it gets; a tighter bound stepped past it and back in one trial,
+    # which left the whole tree 40 ps later
+    if {abs($error) <= 14} {
       break
     }
     # one more buffer ahead of the early tree, beside the port

@@ -14,6 +14,10 @@ set block_libs {$::env(SHARD_DIR)/denc_shard_[string tolower $corner].lib}
 
 set place_density 0.62
 
+# detailed routing took 16 ps from global route's slack in route-top-2, so
+# setup is repaired to 10 ps at the clock tree and global route
+set setup_margin 10
+
 # the partitions' views give one arc an output for setup and hold, whose early
 # path the netlists read 12 ps sooner, so hold is repaired with more margin
 set hold_margin 20

@@ -5,4 +5,5 @@
 # so this set stays the last command of the file
 set skew_groups {
   u_reply_xbar/lrsp_* BUFx4_ASAP7_75t_L 2 55 20
+  g_lane*u_ingress/key_ready_* BUFx4_ASAP7_75t_L 1 25 20
 }
