@@ -19,13 +19,13 @@ TIMED_PORTS = 6
 STA_TIMEOUT_S = 1800
 KLAYOUT_TIMEOUT_S = 600
 
-# The reference session reads the same netlist, SPEF and SDC as the model's
-# and drops set_driving_cell the same way, so that the clock port is ideal in
-# both. The timer agrees with openroad's own in the model's session, yet on
-# rebuild-1's partition write_timing_model lay 4 ps under to 15 ps (4.5%) over
-# it at SS, and its cause is not found. 5% of the routed figure holds that
-# spread and still catches a model with the clock port's BUFx4 in its arcs
-# (about 50 ps, 15% at SS) or one of the wrong corner (25% from SS to TT).
+# The reference session reads the same netlist, SPEF and SDC as the model's,
+# and drops set_driving_cell and the derates as the model does, so that the
+# clock port is ideal in both. A lumped table cannot show a load behind a long
+# resistive wire (1 to 2% on the top's code pins), and a model's arc from a
+# weak driver came out up to 4.4% over. 5% holds that spread and still
+# catches a model with the clock port's BUFx4 in its arcs (about 50 ps, 15%
+# at SS) or one of the wrong corner (25% from SS to TT).
 TIMING_TOLERANCE_PCT = 5.0
 
 STA_SCRIPT = r"""
@@ -53,6 +53,9 @@ if {$failed} { fatal "$sdc: $error" }
 foreach line [split $messages \n] {
   if {[string match {*WARNING*} $line]} { fatal "$sdc: $line" }
 }
+
+# the models carry no derate, which their user applies as to any cell
+unset_timing_derate
 
 foreach port [get_ports *] {
   puts "views-sta: port [get_full_name $port] [get_property $port direction]"
@@ -228,7 +231,7 @@ def read_liberty(path):
                 cells[name] = {}
             elif kind == "pin" and len(stack) >= 2 and any(frame[0] == "cell" for frame in stack):
                 cell = next(frame[1] for frame in stack if frame[0] == "cell")
-                cells[cell][name] = {"direction": None, "clock": False, "arcs": []}
+                cells[cell][name] = {"direction": None, "clock": False, "capacitance": 0.0, "arcs": []}
         elif line == "}":
             if not stack:
                 raise Broken(f"{path}:{number}: unbalanced brace")
@@ -258,6 +261,8 @@ def read_liberty(path):
                     cells[cell][frame[1]]["direction"] = value
                 elif key == "clock":
                     cells[cell][frame[1]]["clock"] = value == "true"
+                elif key == "capacitance":
+                    cells[cell][frame[1]]["capacitance"] = float(value)
         else:
             raise Broken(f"{path}:{number}: unparsed line '{line}'")
     if stack:
@@ -520,7 +525,8 @@ def check_timing(pins, scale, arrivals, load_ff):
         if not arcs or f"cell_{edge}" not in arcs[0]:
             problems.append(f"{port} has no {edge} arc from {path['clock_port']} in the Liberty")
             continue
-        model = lookup(arcs[0][f"cell_{edge}"], load_ff) * scale
+        # a timer reads the table at the pin's own wire capacitance plus the load
+        model = lookup(arcs[0][f"cell_{edge}"], load_ff + pins[port]["capacitance"]) * scale
         reference = (path["arrival_s"] - path["clock_arrival_s"]) * 1e12
         rows.append(f"{port} {edge} {model:.1f}/{reference:.1f}")
         if abs(model - reference) > reference * TIMING_TOLERANCE_PCT / 100:

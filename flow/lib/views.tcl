@@ -1,13 +1,13 @@
 source flow/lib/load.tcl
 
-# the SPEF goes in before the SDC, whose helper times the design to pick the
-# reference registers, and a load set after that is timed wrongly
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 set suffix [string tolower $corner]
 
 # one mode's constraints, resolved at this corner
 if {[info exists ::env(MODE)]} {
+  # the SPEF goes in before the SDC, whose helper times the design to pick
+  # the reference registers, and a load set after that is timed wrongly
+  read_spef $::env(SPEF)
   set mode $::env(MODE)
   read_sdc_strict constraints/${design}_$mode.sdc
 
@@ -64,6 +64,11 @@ if {[info exists ::env(MODE)]} {
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 read_sdc_strict $::env(SDC)
+
+# Here the SPEF goes in after the SDC. Read before it, the timing that places
+# the port budgets kept the SDC's 5 fF port loads in the reduced parasitics,
+# and every arc and input pin of the model carried them.
+read_spef $::env(SPEF)
 write_timing_model -library_name ${design}_$suffix -cell_name $design $out_dir/${design}_$suffix.lib
 
 if {$corner ne "SS"} {
