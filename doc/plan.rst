@@ -313,4 +313,4 @@ The partition was synthesized at every cache depth from 8 to 24 in steps of four
 Power
 -----
 
-The partition grid has M1 and M2 rails, vertical M5 straps (0.12 um at a pitch of 5.4 um), horizontal M6 straps (0.288 um at 5.4 um) and horizontal M8 straps (0.6 um at 5.4 um) that carry its supply pins. Each M8 strap lies between two M6 pairs and is joined to the M5 straps by via stacks that leave M7 free for the top's signals. The M8 straps are 0.6 um wide because the M6 pad of each stack is as tall as the strap is wide, and M6 may be at most 640 nm tall. The rails carry the cells' current to the nearest M5 strap, and the M5 pitch sets most of the partition's drop. At 2.7 um the straps' via stacks from M2 took so many M3 and M4 tracks that routed wire moved to M3 and detailed routing lost 25 ps (runs/route-3.rst), while the drop was 0.52% against the 1% share, so the pitch is 5.4 um. The macros' M4 supply pins are crossed by M5 straps at 2.7 um, which are joined to M6 and, through stacks, to the M8 straps above the macros. The top has M9 straps over the whole die and M8 straps of the partition's size and pitch in the spine and channels, joined to the partitions' M8 pins. The static IR-drop limit of 3% per rail is shared out as 1% inside a partition and 2% in the top grid, since the drops of the two levels add. Each macro is assumed to draw 2.0 mW.
+The partition grid has M1 and M2 rails, vertical M5 straps (0.12 um at a pitch of 5.4 um), horizontal M6 straps (0.288 um at 5.4 um) and horizontal M8 straps (0.6 um at 5.4 um) that carry its supply pins. Each M8 strap lies between two M6 pairs and is joined to the M5 straps by via stacks that leave M7 free for the top's signals. The M8 straps are 0.6 um wide because the M6 pad of each stack is as tall as the strap is wide, and M6 may be at most 640 nm tall. The rails carry the cells' current to the nearest M5 strap, and the M5 pitch sets most of the partition's drop. The pitch was 2.7 um in runs/route-3.rst, where the drop read 0.52% against the 1% share and detailed routing lost 25 ps, so it is 5.4 um again, which halves the via stacks from M2 through M4. Routed wire on M3 stayed at about 92 mm against 27 mm on M5 (runs/route-4.rst). The macros' M4 supply pins are crossed by M5 straps at 2.7 um, which are joined to M6 and, through stacks, to the M8 straps above the macros. The top has M9 straps over the whole die and M8 straps of the partition's size and pitch in the spine and channels, joined to the partitions' M8 pins. The static IR-drop limit of 3% per rail is shared out as 1% inside a partition and 2% in the top grid, since the drops of the two levels add. Each macro is assumed to draw 2.0 mW.

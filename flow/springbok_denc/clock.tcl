@@ -314,10 +314,10 @@ for {set step 1} {$step <= 16} {incr step} {
 
 build_block_trunk $block_pins clk 219
 
-# the crossbar's reply registers capture the partitions' outputs, which
-# arrive late, and launch into the spine with over 300 ps to spare, so the
-# clock of each leaf group of them passes two buffers placed beside it
-proc delay_register_clocks {pattern master count} {
+# the clock of each leaf group of a skew group's registers passes the group's
+# delay cells, placed beside them; the crossbar's reply registers capture the
+# partitions' late outputs and launch into the spine with over 300 ps to spare
+proc delay_register_clocks {group pattern master count} {
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
@@ -340,7 +340,7 @@ proc delay_register_clocks {pattern master count} {
     set y [expr {$sum_y / [llength $iterms]}]
     set net [$block findNet $net_name]
     for {set step 0} {$step < $count} {incr step} {
-      set net [trunk_buffer clkskew_${index}_$step $master $net $x $y]
+      set net [trunk_buffer clkskew_${group}_${index}_$step $master $net $x $y]
     }
     foreach iterm $iterms {
       $iterm connect $net
@@ -361,8 +361,10 @@ proc delay_register_clocks {pattern master count} {
     [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
 }
 
+set group 0
 foreach {pattern master count offset tolerance} [source flow/springbok_denc/skew_groups.tcl] {
-  delay_register_clocks $pattern $master $count
+  delay_register_clocks $group $pattern $master $count
+  incr group
 }
 
 set clock_pin_delays {}
