@@ -246,7 +246,10 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   close $handle
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       flow_fail "marker names net $name, which the block does not hold"
     }
