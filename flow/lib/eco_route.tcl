@@ -236,35 +236,13 @@ if {$violations < 0} {
   flow_fail "no violation count from the router"
 }
 
-# The schedule can stall on markers around the rerouted nets, where the
-# router has also moved its neighbours (133 left on route-4's partition).
-# The signal nets named at the markers lose their wires and are routed
-# again, at most twice.
-for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
-  set handle [open $report_dir/eco_drc.rpt]
-  set markers [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      flow_fail "marker names net $name, which the block does not hold"
-    }
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-  dict for {name net} $nets {
-    dict set rerouted $name markers
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: round $round, $violations violations, [dict size $nets] nets at the markers rerouted"
-  route_open_nets $report_dir/eco_drc.rpt
+# The schedule can stall on markers around the rerouted nets and the
+# neighbours that the router moved: on route-4's partition 133 stayed
+# through two more passes that rerouted every signal net at the markers.
+# The router's own full schedule then follows, as the route stage runs it.
+if {$violations > 0} {
+  puts "eco: $violations violations left, the router's full schedule runs"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
 }
 set unrouted 0
@@ -328,7 +306,6 @@ foreach name [lsort $removed] {
 set causes [dict values $rerouted]
 puts $record "\nrerouted nets [dict size $rerouted]: pins changed or moved\
   [llength [lsearch -all -exact $causes pins]], pin access [llength [lsearch -all -exact $causes access]],\
-  at router markers [llength [lsearch -all -exact $causes markers]],\
   moved by the router [llength [lsearch -all -exact $causes router]]"
 foreach name [lsort [dict keys $rerouted]] {
   puts $record "$name [dict get $rerouted $name]"
