@@ -44,7 +44,19 @@ Setup and hold pass, and slack fails only on its pending row, which is removed. 
 Routed ECO
 ----------
 
-The top's ECO stage started on the routed database: 48 slew misses, 268 cells inserted and 8 resized, 537 nets to reroute. Its reroute had not ended when this record was written.
+The top's ECO stage ran on the routed database with 8 threads in about an hour and ended with no router violation. Its own extraction reads:
+
+=============================== ========= =========
+Figure (ps)                     routed    ECO
+=============================== ========= =========
+Setup at SS                     +3.4      +5.4
+Hold at SS                      +27.2     +43.1
+Hold at FF                      +2.1      +10.9
+Pins over the slew limit        48        1
+Cells inserted / resized        n/a       268 / 8
+=============================== ========= =========
+
+The final stage, the GDS and the sign-off command have not run on the ECO's database.
 
 Not run
 -------

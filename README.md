@@ -22,12 +22,12 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 - The partition's budget for the other partitions' reply heads is 560 ps, what the top presents (implementation plan, section Port budgets).
 - The partition's grid has 0.6 um M8 straps, M5 to M8 stacks over the macros and M5 straps at 5.4 um; every port is buffered; slew is repaired with a 15% margin. The clock tree and global route repair setup to 15 ps at the partition and 10 ps at the top.
 - The top's egress registers stand at their code pins, each top chain ends on a top register near its `scan_out` pin, far pclk registers get a leaf buffer of their own, and the `key_ready` registers form a second skew group of 25 ps (implementation plan, sections Clocks and modes, Clock trees and Floorplan).
-- The final stage takes the routed ECO's database. The ECO's reroute stalled at 133 router markers on route-4's partition; it now falls back to the router's full schedule, which has not yet run to its end.
+- The final stage takes the routed ECO's database. Markers that the ECO's step schedule leaves go to the router's full schedule.
 - The partition's views and the hand-off models read the SPEF after the SDC, so that the SDC's port loads stay out of their arcs, and the views check compares them without derates at the pin's own capacitance plus the load.
 
 Open (every miss is a row in signoff/pending):
 - Partition setup misses by 2.4 ps at SS on 3 of 8,027 endpoints (TNS 5.7 ps), the PMT's request issue from the refusal register (route-4, the sign-off command's figure). The routed ECO took it to +7.2 ps with three resized cells in a run that then stalled at 133 router markers (runs/route-4.rst).
-- The routed ECO stage has not completed on route-4's partition or on route-top-3.
+- The routed ECO stage fails on route-4's partition: 133 router markers stay even through the router's full schedule of 64 iterations, cause not found. On route-top-3 it ran clean (setup +5.4 ps, hold +43.1 ps at SS and +10.9 ps at FF, slew pins 48 to 1, by its own extraction); the final stage and the sign-off command have not run on that database.
 - Top, route-top-3 with the sign-off command's timing groups only (slack, clocks, electrical): setup (+3.4 ps) and hold (+0.03 ps at FF) pass by the partitions' views. The `key_ready` register of lane 0 stands 56.1 ps after the mean (limit 50), because the `key_ready` skew group delays every such register and this one was not early. 48 pins are over the slew limit at SS (reply crossbar inverters on the spine) and 39 at FF, the class that the routed ECO repaired on rebuild-1's top. The deck, IR drop and the rest of the command have not run on this top, so M6.W.2 and levels stay open from rebuild-1.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 550 ps target (implementation plan, section Clock trees).
 - Mutant survivors: at `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order). The partition's mutation run of route-4 lists five survivors, none in the changed code, and each is owed a test (runs/route-4.rst).
