@@ -236,15 +236,10 @@ if {$violations < 0} {
   flow_fail "no violation count from the router"
 }
 
-# The schedule can stall on markers around the rerouted nets and the
-# neighbours that the router moved: on route-4's partition 133 stayed
-# through two more passes that rerouted every signal net at the markers.
-# The router's own full schedule then follows, as the route stage runs it.
-if {$violations > 0} {
-  puts "eco: $violations violations left, the router's full schedule runs"
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [detailed_route_num_drvs]
-}
+# On route-4's partition 133 markers stayed through this schedule, two
+# passes that rerouted every signal net at the markers, and the router's own
+# full schedule of 64 iterations, so more routing is not tried here and the
+# stage fails on them below.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" &&
