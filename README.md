@@ -22,7 +22,7 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 - The partition's budget for the other partitions' reply heads is 560 ps, what the top presents (implementation plan, section Port budgets).
 - The partition's grid has 0.6 um M8 straps, M5 to M8 stacks over the macros and M5 straps at 5.4 um; every port is buffered; slew is repaired with a 15% margin. The clock tree and global route repair setup to 15 ps at the partition and 10 ps at the top.
 - The top's egress registers stand at their code pins, each top chain ends on a top register near its `scan_out` pin, far pclk registers get a leaf buffer of their own, and the `key_ready` registers form a second skew group of 25 ps (implementation plan, sections Clocks and modes, Clock trees and Floorplan).
-- The final stage takes the routed ECO's database. Markers that the ECO's step schedule leaves go to the router's full schedule.
+- The final stage takes the routed ECO's database.
 - The partition's views and the hand-off models read the SPEF after the SDC, so that the SDC's port loads stay out of their arcs, and the views check compares them without derates at the pin's own capacitance plus the load.
 
 Open (every miss is a row in signoff/pending):
