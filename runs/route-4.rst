@@ -35,7 +35,7 @@ Detailed routing ended with no violation. It lost 17 ps from global route, again
 Routed ECO
 ----------
 
-On the routed database the ECO stage resized three cells (``place4010`` to BUFx6f and two inverters on ``u_lane/refused_shard_q`` to INVx2) and took setup from -2.4 to +7.2 ps at SS, hold +20.1 ps (SS) and +7.8 ps (FF), by its own extraction. Its reroute of the six changed nets then lost a flop's scan-enable pin (DRT-1231), rerouted that whole net, and the step schedule stalled at 133 markers (metal spacing on M1 and M2 around the head gate's net, the resized nets and clock nets beside the rails). The stage failed, as it must with markers left. Two more passes that rerouted every signal net named at the markers left the same 133. The stage now hands remaining markers to the router's full schedule, with the route stage's settings. In a third run (4 threads) that schedule went through all 64 of its iterations and still ended at 133, so the markers are not a matter of routing effort. Their cause (the ECO's placement of the resized cells, or the wires that the stage keeps and restores around its extraction, for clock nets with their non-default rules) is not found, and the stage still fails on this partition.
+On the routed database the ECO stage resized three cells (``place4010`` to BUFx6f and two inverters on ``u_lane/refused_shard_q`` to INVx2) and took setup from -2.4 to +7.2 ps at SS, hold +20.1 ps (SS) and +7.8 ps (FF), by its own extraction. Its reroute of the six changed nets then lost a flop's scan-enable pin (DRT-1231), rerouted that whole net, and the step schedule stalled at 133 markers (metal spacing on M1 and M2 around the head gate's net, the resized nets and clock nets beside the rails). The stage failed, as it must with markers left. Two more passes that rerouted every signal net named at the markers left the same 133. A third run (4 threads) handed them to the router's full schedule, with the route stage's settings, which went through all 64 of its iterations and still ended at 133, so the markers are not a matter of routing effort and that fallback was taken out again (commit d71f37b). Their cause (the ECO's placement of the resized cells, or the wires that the stage keeps and restores around its extraction, for clock nets with their non-default rules) is not found, and the stage still fails on this partition.
 
 Sign-off command
 ----------------
