@@ -12,7 +12,7 @@ The design is **not signed off**. Three builds stand behind the figures below:
 - **route-4** (runs/route-4.rst): the partition of this landing, built by make in a working build (not a clean checkout) with 8 threads, its final stage from the routed database because its routed ECO did not finish. The sign-off command ran on it in full (without `--record`).
 - **route-top-3** (runs/route-top-3.rst): the top of this landing on route-4's views, built by make in a working build with 10 threads and routed with no router violation. The sign-off command ran only its timing groups on it.
 
-The next step is a clean `make signoff` of this landing. `make test` passed on a clean clone of commit a2ed24c with an empty HOME (6 of 6, 8 minutes).
+The routed ECO stage fails on this partition (see Open), so a clean `make signoff` of this landing would stop there. The next steps are that stage's markers and the `key_ready` skew group, then the clean rebuild. `make test` passed on a clean clone of commit a2ed24c with an empty HOME (6 of 6, 8 minutes).
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
