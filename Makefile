@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .NOTINTERMEDIATE:
 
 THREADS ?= 4
+# Layout results depend on the thread count, so each level's is pinned: the
+# partition's records come from 8 threads, the top's from 10
+THREADS_denc_shard ?= 8
+THREADS_springbok_denc ?= 10
 CACHE_DEPTH ?= 12
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
@@ -26,7 +30,7 @@ PDN_denc_shard ?= flow/denc_shard/pdn.tcl
 PDN_springbok_denc ?= flow/springbok_denc/pdn.tcl
 
 YOSYS := yosys -q -l
-OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS_$(1))
 
 # content stamps: a stage reruns when the hash of an input changes, not its date
 hashed = $(patsubst %,$(STAMPS)/%.sha,$(1))
@@ -74,46 +78,46 @@ $(2)/1_synth.v: $(KIT) $(call hashed,$(RTL_FILES) flow/lib/synth.tcl flow/lib/ki
 
 $(2)/2_scan.odb: $(call COMMON,$(1)) $(call hashed,$(2)/1_synth.v flow/lib/scan.tcl $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_NETLIST=$(2)/1_synth.v \
-	  $(OPENROAD) flow/lib/scan.tcl |& tee $(2)/logs/2_scan.log
+	  $(call OPENROAD,$(1)) flow/lib/scan.tcl |& tee $(2)/logs/2_scan.log
 
 $(2)/3_floorplan.odb: $(call COMMON,$(1)) \
                       $(call hashed,$(2)/2_scan.odb flow/lib/floorplan.tcl flow/lib/pins.tcl \
                         $$(FLOORPLAN_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/2_scan.odb FLOORPLAN=$$(FLOORPLAN_$(1)) \
-	  $(OPENROAD) flow/lib/floorplan.tcl |& tee $(2)/logs/3_floorplan.log
+	  $(call OPENROAD,$(1)) flow/lib/floorplan.tcl |& tee $(2)/logs/3_floorplan.log
 
 $(2)/4_pdn.odb: $(call COMMON,$(1)) $(call hashed,$(2)/3_floorplan.odb flow/lib/pdn.tcl \
                   $$(PDN_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/3_floorplan.odb PDN=$$(PDN_$(1)) \
-	  $(OPENROAD) flow/lib/pdn.tcl |& tee $(2)/logs/4_pdn.log
+	  $(call OPENROAD,$(1)) flow/lib/pdn.tcl |& tee $(2)/logs/4_pdn.log
 
 $(2)/5_gpl.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/4_pdn.odb flow/lib/global_place.tcl flow/lib/stitch.tcl \
                   flow/$(1)/chains.tcl $(wildcard flow/$(1)/ports.tcl) $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/4_pdn.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/global_place.tcl |& tee $(2)/logs/5_gpl.log
+	  $(call OPENROAD,$(1)) flow/lib/global_place.tcl |& tee $(2)/logs/5_gpl.log
 
 $(2)/6_place.odb: $(call COMMON,$(1)) \
                   $(call hashed,$(2)/5_gpl.odb flow/lib/place.tcl flow/lib/report.tcl \
                     $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/5_gpl.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/place.tcl |& tee $(2)/logs/6_place.log
+	  $(call OPENROAD,$(1)) flow/lib/place.tcl |& tee $(2)/logs/6_place.log
 
 $(2)/7_cts.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/6_place.odb flow/lib/corners.tcl flow/lib/cts.tcl flow/$(1)/clock.tcl \
                   $(wildcard flow/$(1)/skew_groups.tcl) flow/lib/report.tcl \
                   $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/6_place.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/cts.tcl |& tee $(2)/logs/7_cts.log
+	  $(call OPENROAD,$(1)) flow/lib/cts.tcl |& tee $(2)/logs/7_cts.log
 
 $(2)/8_eco.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/7_cts.odb flow/lib/eco.tcl flow/$(1)/eco.tcl flow/lib/report.tcl \
                   $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/7_cts.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/eco.tcl |& tee $(2)/logs/8_eco.log
+	  $(call OPENROAD,$(1)) flow/lib/eco.tcl |& tee $(2)/logs/8_eco.log
 
 build/flow/$(1)_place.png: $(call hashed,$(2)/6_place.odb flow/lib/image.tcl)
-	IN_DB=$(2)/6_place.odb IMAGE=$$@ $(OPENROAD) flow/lib/image.tcl > /dev/null
+	IN_DB=$(2)/6_place.odb IMAGE=$$@ $(call OPENROAD,$(1)) flow/lib/image.tcl > /dev/null
 endef
 
 ABSTRACT := $(SHARD)/denc_shard.lef $(SHARD)/denc_shard_ss.lib $(SHARD)/denc_shard_ff.lib $(SHARD)/denc_shard_tt.lib
@@ -139,24 +143,24 @@ $(2)/8_grt.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/7_cts.odb flow/lib/corners.tcl flow/lib/global_route.tcl \
                   flow/lib/report.tcl $$(SDC_$(1)) $(VARS)/$(1).files $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/7_cts.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/global_route.tcl |& tee $(2)/logs/8_grt.log
+	  $(call OPENROAD,$(1)) flow/lib/global_route.tcl |& tee $(2)/logs/8_grt.log
 
 $(2)/9_route.odb: $(call COMMON,$(1)) $(call hashed,$(2)/8_grt.odb flow/lib/route.tcl $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/8_grt.odb \
-	  $(OPENROAD) flow/lib/route.tcl |& tee $(2)/logs/9_route.log
+	  $(call OPENROAD,$(1)) flow/lib/route.tcl |& tee $(2)/logs/9_route.log
 
 $(2)/10_eco.odb: $(call COMMON,$(1)) \
                 $(call hashed,$(2)/9_route.odb flow/lib/corners.tcl flow/lib/eco_route.tcl flow/$(1)/eco.tcl \
                   $$(SDC_$(1)) $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/9_route.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/eco_route.tcl |& tee $(2)/logs/10_eco.log
+	  $(call OPENROAD,$(1)) flow/lib/eco_route.tcl |& tee $(2)/logs/10_eco.log
 
 # the final stage takes the routed ECO's database
 $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.png &: $(call COMMON,$(1)) \
     $(call hashed,$(2)/10_eco.odb flow/lib/corners.tcl flow/lib/final.tcl flow/lib/report.tcl \
       $$(SDC_$(1)) $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/10_eco.odb SDC=$$(SDC_$(1)) \
-	  $(OPENROAD) flow/lib/final.tcl |& tee $(2)/logs/final.log
+	  $(call OPENROAD,$(1)) flow/lib/final.tcl |& tee $(2)/logs/final.log
 
 $(2)/final.gds: $(KIT) $(call hashed,$(2)/final.def flow/lib/gds.py $(4))
 	DESIGN=$(1) IN_DEF=$(2)/final.def OUT_GDS=$$@ BLOCK_GDS="$(4)" BLOCK_LEF="$(5)" \
@@ -182,7 +186,7 @@ $(ABSTRACT) &: $(call COMMON,denc_shard) \
     $(call hashed,$(SHARD)/final.odb $(SHARD)/final.spef flow/lib/abstract.tcl $(SDC_denc_shard))
 	for corner in SS FF TT; do \
 	  CORNER=$$corner BLOCK=denc_shard OUT_DIR=$(SHARD) IN_DB=$(SHARD)/final.odb SPEF=$(SHARD)/final.spef \
-	    SDC=$(SDC_denc_shard) $(OPENROAD) flow/lib/abstract.tcl |& tee $(SHARD)/logs/abstract_$$corner.log || exit 1; \
+	    SDC=$(SDC_denc_shard) $(call OPENROAD,denc_shard) flow/lib/abstract.tcl |& tee $(SHARD)/logs/abstract_$$corner.log || exit 1; \
 	done
 
 # floorplan and scan targets, on the placed databases unless told otherwise
@@ -192,11 +196,11 @@ check-floorplan: check-floorplan-shard check-floorplan-top
 
 check-floorplan-shard: $(SHARD)/3_floorplan.odb $(SHARD)/$(CHECK_STAGE).odb
 	BLOCK=denc_shard FLOORPLAN_DB=$(SHARD)/3_floorplan.odb CHECK_DB=$(SHARD)/$(CHECK_STAGE).odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(call OPENROAD,denc_shard) scripts/check_floorplan.tcl
 
 check-floorplan-top: $(TOP)/3_floorplan.odb $(TOP)/$(CHECK_STAGE).odb
 	BLOCK=springbok_denc FLOORPLAN_DB=$(TOP)/3_floorplan.odb CHECK_DB=$(TOP)/$(CHECK_STAGE).odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(call OPENROAD,springbok_denc) scripts/check_floorplan.tcl
 
 # every netlist of both levels, or the ones named
 NETLISTS ?= $(SHARD)/1_synth.v $(TOP)/1_synth.v

@@ -7,7 +7,6 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-threads=${THREADS:-4}
 passed=0
 failed=0
 declare -A job_name
@@ -41,13 +40,13 @@ signoff_run() {
 }
 
 shard_flow() {
-  make gpl-shard THREADS="$threads" &&
+  make gpl-shard &&
     signoff_run signoff/denc_shard.toml --early build/denc_shard/5_gpl.odb --out "$out/denc_shard-early" &&
-    make check-floorplan-shard CHECK_STAGE=5_gpl THREADS="$threads"
+    make check-floorplan-shard CHECK_STAGE=5_gpl
 }
 
 top_synthesis() {
-  make synth-top THREADS="$threads" &&
+  make synth-top &&
     signoff_run signoff/springbok_denc.toml --early build/springbok_denc/1_synth.v --out "$out/springbok_denc-early" &&
     make check-withdrawn NETLISTS="build/denc_shard/1_synth.v build/springbok_denc/1_synth.v"
 }

@@ -47,17 +47,20 @@ set skew_groups {}
 if {[info exists ::env(SKEW_GROUPS)] && $::env(SKEW_GROUPS) ne ""} {
   need $::env(SKEW_GROUPS)
   source $::env(SKEW_GROUPS)
-  if {[llength $skew_groups] == 0 || [llength $skew_groups] % 5 != 0} {
-    fail "$::env(SKEW_GROUPS) does not give five fields a group: $skew_groups"
+  if {[llength $skew_groups] == 0 || [llength $skew_groups] % 6 != 0} {
+    fail "$::env(SKEW_GROUPS) does not give six fields a group: $skew_groups"
   }
-  foreach {pattern master count offset tolerance} $skew_groups {
+  foreach {pattern master count offset tolerance leaves} $skew_groups {
     if {![string is double -strict $offset] || ![string is double -strict $tolerance] || $tolerance < 0} {
       fail "group $pattern in $::env(SKEW_GROUPS) has offset '$offset' and tolerance '$tolerance'"
+    }
+    if {$leaves ni {all early}} {
+      fail "group $pattern in $::env(SKEW_GROUPS) has leaves '$leaves', not all or early"
     }
   }
 }
 set group_patterns [dict create]
-foreach {pattern master count offset tolerance} $skew_groups {
+foreach {pattern master count offset tolerance leaves} $skew_groups {
   dict set group_patterns $pattern 0
 }
 set outside ""
@@ -67,7 +70,7 @@ if {$skew_groups ne {}} {
 
 proc designed_group {instance} {
   global skew_groups
-  foreach {pattern master count offset tolerance} $skew_groups {
+  foreach {pattern master count offset tolerance leaves} $skew_groups {
     if {[string match $pattern $instance]} {
       return $pattern
     }
@@ -157,7 +160,7 @@ foreach clock $::env(CLOCKS) {
   dict set figures $clock register_mean_ps $register_mean
 
   # each designed group against its offset from the other registers, and its own spread
-  foreach {pattern master count offset tolerance} $skew_groups {
+  foreach {pattern master count offset tolerance leaves} $skew_groups {
     if {![dict exists $grouped $pattern]} {
       continue
     }

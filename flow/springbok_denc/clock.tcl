@@ -316,14 +316,37 @@ build_block_trunk $block_pins clk 219
 
 # the clock of each leaf group of a skew group's registers passes the group's
 # delay cells, placed beside them; the crossbar's reply registers capture the
-# partitions' late outputs and launch into the spine with over 300 ps to spare
-proc delay_register_clocks {group pattern master count} {
+# partitions' late outputs and launch into the spine with over 300 ps to spare.
+# With leaves "early", only the leaf groups whose registers come before the
+# other registers' mean plus the offset less its tolerance take the cells:
+# route-top-3 delayed every key_ready leaf, and lane 0's, already 26 ps
+# after the mean, ended 56 ps after it, over the port skew limit
+proc delay_register_clocks {group pattern master count offset tolerance leaves} {
   set block [ord::get_db_block]
   set groups [dict create]
   foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
     if {$iterm ne "NULL" && [string match $pattern [$inst getName]]} {
       dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  if {$leaves eq "early"} {
+    set mean [register_mean_arrival]
+    dict for {net_name iterms} $groups {
+      set arrivals [lmap iterm $iterms {
+        clock_arrival [[$iterm getInst] getName]/CLK
+      }]
+      set leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      if {$leaf >= $offset - $tolerance} {
+        puts "cts: $net_name of $pattern at [format %.1f $leaf] ps from the mean, not delayed"
+        dict unset groups $net_name
+      } else {
+        puts "cts: $net_name of $pattern at [format %.1f $leaf] ps from the mean, delayed"
+      }
+    }
+    if {[dict size $groups] == 0} {
+      puts "cts: no leaf group of $pattern delayed"
+      return
     }
   }
   set index 0
@@ -362,8 +385,8 @@ proc delay_register_clocks {group pattern master count} {
 }
 
 set group 0
-foreach {pattern master count offset tolerance} [source flow/springbok_denc/skew_groups.tcl] {
-  delay_register_clocks $group $pattern $master $count
+foreach {pattern master count offset tolerance leaves} [source flow/springbok_denc/skew_groups.tcl] {
+  delay_register_clocks $group $pattern $master $count $offset $tolerance $leaves
   incr group
 }
 
