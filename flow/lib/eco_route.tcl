@@ -117,6 +117,10 @@ repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
   -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 set eco_routed 1
 source flow/$block/eco.tcl
+# hold buffers load the nets that they join: on route-top-3's ECO one reply
+# crossbar inverter ended 9.7 ps over the slew limit that way, untouched by
+# the first repair, so slew and load are repaired once more after them
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
 global_connect
 
 # only new and resized cells move
@@ -180,66 +184,25 @@ puts "eco: [llength $inserted] cells inserted, [llength $resized] resized,\
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# the router's own schedule sweeps the whole block three times, each as
-# dear as half a full route, since it finds markers all over the wires it
-# reads back. Two sweeps that keep routed nets (rip-up mode 3) route the
-# open nets, then only the steps of that schedule that work at markers
-# (mode 0) follow. step_dr takes clip size, offset, maze iterations, shape,
-# marker and fixed shape costs, marker decay, rip-up mode and guides
-proc route_open_nets {drc_report} {
-  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  if {[detailed_route_num_drvs] > 0} {
-    drt::step_dr 7 -2 3 8 8 8 0.95 3 1
-  }
-  foreach {shape fixed} {8 16 16 24 32 80} {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} {
-      if {[detailed_route_num_drvs] > 0} {
-        drt::step_dr 7 $offset 8 $shape 32 $fixed 0.95 0 0
-      }
-    }
-  }
-  drt::step_end
-}
-
-# a pin that the new cells leave without access stops the router with
-# DRT-1231, on nets the eco never touched: their wires go too, and the
-# router starts again
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {route_open_nets $report_dir/eco_drc.rpt} error]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$error ne "DRT-1231" || $pins eq {} || [incr attempts] > 3} {
-    flow_fail "detailed route: $error"
-  }
-  foreach {line pin} $pins {
-    set term [[ord::get_db_block] findITerm $pin]
-    if {$term eq "NULL"} {
-      set term [[ord::get_db_block] findBTerm $pin]
-    }
-    set net [$term getNet]
-    puts "eco: $pin without access, [$net getName] rerouted"
-    dict set rerouted [$net getName] access
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Routed incrementally, route-4's partition kept 133 markers around the
+# clock nets and the resized cells' nets through the router's full schedule,
+# on wires read back from the database. So every signal wire goes and the
+# router routes the whole block again from its guides, as the route stage
+# does: those of the untouched nets are the global route's, those of the
+# changed nets are new.
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/eco_antennas.rpt
 
 set violations [detailed_route_num_drvs]
 if {$violations < 0} {
   flow_fail "no violation count from the router"
 }
 
-# On route-4's partition 133 markers stayed through this schedule, two
-# passes that rerouted every signal net at the markers, and the router's own
-# full schedule of 64 iterations, so more routing is not tried here and the
-# stage fails on them below.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" &&
@@ -249,11 +212,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: violations $violations, unrouted nets $unrouted"
 
-# the router moves neighbouring wires as well
-dict for {name wire} [wires] {
+# every other wire is the router's anew, and is counted as such
+set wires_after [wires]
+set moved 0
+dict for {name wire} $wires_after {
   if {![dict exists $rerouted $name] && (![dict exists $wires_before $name] ||
       $wire ne [dict get $wires_before $name])} {
-    dict set rerouted $name router
+    incr moved
   }
 }
 
@@ -298,12 +263,11 @@ puts $record "\nremoved cells [llength $removed]"
 foreach name [lsort $removed] {
   puts $record "$name [lindex [dict get $cells_before $name] 0]"
 }
-set causes [dict values $rerouted]
-puts $record "\nrerouted nets [dict size $rerouted]: pins changed or moved\
-  [llength [lsearch -all -exact $causes pins]], pin access [llength [lsearch -all -exact $causes access]],\
-  moved by the router [llength [lsearch -all -exact $causes router]]"
+puts $record "\nrerouted nets: all [dict size $wires_after] signal nets from their guides,\
+  $moved of them with wiring unlike the routed database's; nets whose pins changed or moved\
+  [dict size $rerouted]:"
 foreach name [lsort [dict keys $rerouted]] {
-  puts $record "$name [dict get $rerouted $name]"
+  puts $record $name
 }
 close $record
 
