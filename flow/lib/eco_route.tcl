@@ -117,10 +117,6 @@ repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
   -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 set eco_routed 1
 source flow/$block/eco.tcl
-# hold buffers load the nets that they join: on route-top-3's ECO one reply
-# crossbar inverter ended 9.7 ps over the slew limit that way, untouched by
-# the first repair, so slew and load are repaired once more after them
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
 global_connect
 
 # only new and resized cells move

@@ -74,12 +74,12 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make place-shard`, `make place-top` | Synthesis, scan, floorplan, power grid and placement of one level. |
 | `make model` | The two Murphi models of the protocols (outside CI). |
 | `make gds-shard`, `make gds-top` | A level through the clock tree, global and detailed routing, fill, extraction and GDS. The top takes the routed partition's LEF and Liberty views (`make abstract-shard`, one corner a session) and its GDS. |
-| `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then routing of what changed, with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
+| `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. |
 | `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 THREADS=12 SIGNOFF_JOBS=6 signoff` it took 4 h 40 min (runs/rebuild-1.rst). |
 
-The databases of route-4 were built with `THREADS=8` and those of route-top-3 with `THREADS=10`, and a run repeats exactly only at the same thread count. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
+A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, `THREADS_springbok_denc` 10, those of the recorded runs). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
 ## Protocol models
 
