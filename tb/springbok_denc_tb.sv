@@ -19,6 +19,7 @@ module springbok_denc_tb;
 
   localparam int HIT_BOUND = 7;
   localparam int MISS_BOUND = 18;
+  localparam int MISS_LATENCY = 17;
   localparam int APB_WAIT_LIMIT = 40;
   localparam int CORE_RESET_EDGES = 16;
   localparam int APB_RESET_CYCLES = 4;
@@ -800,6 +801,9 @@ module springbok_denc_tb;
   // run: latency
   task automatic test_latency();
     logic [63:0] key;
+    logic [63:0] later_key;
+    int later_lane;
+    int start;
     int hit_max;
     int miss_max;
     int latency;
@@ -842,6 +846,25 @@ module springbok_denc_tb;
     $display("FIGURE hit_latency_cycles %0d", hit_max);
     $display("FIGURE miss_latency_cycles %0d", miss_max);
     check_counters(64);
+
+    // A miss read two cycles after a new key of its shard finds that key's insert in the result register and
+    // the insert buffer empty. That is no drain stall, so both keys take the uncontended 17 cycles.
+    for (int lane = 0; lane < LANES; lane++)
+      for (int shard = 0; shard < 8; shard++) begin
+        later_lane = (lane + 1 + shard % 7) % LANES;
+        key = random_key_in_shard(shard);
+        later_key = random_key_in_shard(shard);
+        start = edge_now() + 3;
+        send_timed(lane, key, 0, start);
+        send_timed(later_lane, later_key, 0, start + 2);
+        wait_idle(100);
+        expect_result(lane, 0, key, 1, 0);
+        expect_result(later_lane, 0, later_key, 1, 0);
+        if (result_latency(lane, 0) != MISS_LATENCY || result_latency(later_lane, 0) != MISS_LATENCY)
+          fail($sformatf("shard %0d: new keys on lanes %0d and %0d, two cycles apart, took %0d and %0d cycles, not %0d",
+                         shard, lane, later_lane, result_latency(lane, 0), result_latency(later_lane, 0),
+                         MISS_LATENCY));
+      end
 
     // every lane alone on its own shard, with a key held in the table in every cycle. A PMT entry is held
     // from edge 4 to edge 14, so ten entries are in use and six are free, lane_ready stays set, and every
@@ -930,6 +953,86 @@ module springbok_denc_tb;
     send_timed(lane, held_key(winner), 0, start + 7);
     send_timed(lane, held_key((winner + 1) % 8), 0, start + 8);
     wait_idle(100);
+  endtask
+
+  // A lone reply from the shard before first points the lane at first. Three new keys from other lanes hold
+  // second for two cycles, so its reply meets first's, which wins, and first's next reply to the lane comes in
+  // the following cycle, when second must win. Every partition's copy of the arbiter has to agree with the top.
+  // The held reply takes 17 cycles, 2 more for the drain stall and 1 for the lost cycle.
+  localparam int PAIR_HELD_LATENCY = 20;
+
+  task automatic reply_pair(input int lane, input int first, input int second);
+    logic [63:0] held;
+    int start;
+    start = edge_now() + 2;
+    send_timed(lane, random_key_in_shard((first + 7) % 8), 0, start);
+    for (int k = 0; k < 3; k++)
+      send_timed((lane + 1 + k) % LANES, random_key_in_shard(second), 0, start + 6 + k);
+    held = random_key_in_shard(second);
+    send_timed(lane, held, 0, start + 9);
+    send_timed(lane, random_key_in_shard(first), 0, start + 11);
+    send_timed(lane, random_key_in_shard(first), 0, start + 12);
+    wait_idle(100);
+    expect_result(lane, 2, held, 1, 0);
+    if (result_latency(lane, 2) != PAIR_HELD_LATENCY)
+      fail($sformatf("bench: lane %0d, shards %0d and %0d: the held reply took %0d cycles, planned %0d", lane, first,
+                     second, result_latency(lane, 2), PAIR_HELD_LATENCY));
+  endtask
+
+  // The lane before the shard sends it one key, then two more that three new keys from other lanes hold for
+  // two cycles, and then one key to each other shard, twice round. The shard's reply to the lane waits for
+  // seven replies from the other shards, wins once, and its next reply waits for seven more. The other six
+  // lanes send to the shard all the while, so its reply queue fills, its reads stop and its request queue
+  // stands full for several cycles. The first held key takes 17 cycles, 2 more for the drain stall and 7 for
+  // the other shards' replies, and the second, sent a cycle later, 7 more again.
+  localparam int HEAD_FLOOD_KEYS = 16;
+  localparam int HEAD_FIRST_LATENCY = 26;
+  localparam int HEAD_SECOND_LATENCY = 33;
+
+  task automatic head_blocked(input int shard);
+    logic [63:0] own_keys [0:2];
+    logic [63:0] other_keys [0:13];
+    logic [63:0] flood_keys [0:5][0:HEAD_FLOOD_KEYS-1];
+    int lane;
+    int start;
+    lane = (shard + 7) % 8;
+
+    // keys held in the tables, each stored by a lane that does not send it later
+    for (int k = 0; k < 3; k++) begin
+      own_keys[k] = random_key_in_shard(shard);
+      send((lane + 4) % LANES, own_keys[k]);
+    end
+    for (int k = 0; k < 14; k++) begin
+      other_keys[k] = random_key_in_shard((shard + 1 + k % 7) % 8);
+      send((lane + 4) % LANES, other_keys[k]);
+    end
+    for (int f = 0; f < 6; f++)
+      for (int k = 0; k < HEAD_FLOOD_KEYS; k++) begin
+        flood_keys[f][k] = random_key_in_shard(shard);
+        send((lane + 2 + f) % LANES, flood_keys[f][k]);
+      end
+    wait_idle(1000);
+
+    start = edge_now() + 4;
+    send_timed(lane, own_keys[0], 0, start);
+    for (int k = 0; k < 3; k++)
+      send_timed((lane + 5 + k) % LANES, random_key_in_shard(shard), 0, start + 2 + k);
+    send_timed(lane, own_keys[1], 0, start + 5);
+    send_timed(lane, own_keys[2], 0, start + 6);
+    for (int k = 0; k < 14; k++)
+      send_timed(lane, other_keys[k], 0, start + 7 + k);
+    for (int f = 0; f < 6; f++)
+      for (int k = 0; k < HEAD_FLOOD_KEYS; k++)
+        send_timed((lane + 1 + f) % LANES, flood_keys[f][k], 0, start + 7 + k);
+    wait_idle(500);
+    expect_result(lane, 15, own_keys[1], 0, 0);
+    expect_result(lane, 14, own_keys[2], 0, 0);
+    if (result_latency(lane, 15) != HEAD_FIRST_LATENCY || result_latency(lane, 14) != HEAD_SECOND_LATENCY)
+      fail($sformatf("bench: shard %0d, lane %0d: the held replies took %0d and %0d cycles, planned %0d and %0d",
+                     shard, lane, result_latency(lane, 15), result_latency(lane, 14), HEAD_FIRST_LATENCY,
+                     HEAD_SECOND_LATENCY));
+    for (int f = 0; f < 6; f++)
+      expect_result((lane + 1 + f) % LANES, 0, flood_keys[f][HEAD_FLOOD_KEYS - 1], 0, 0);
   endtask
 
   task automatic reply_orders();
@@ -1077,6 +1180,19 @@ module springbok_denc_tb;
 
     // several shards reply to one lane in one cycle
     reply_orders();
+
+    // after a clear, so that every set has room again: a head held through two rounds, then every pair of
+    // shards
+    write_control(32'h3);
+    wait_not_ready(200);
+    wait_ready(1000);
+    forget_sets();
+    for (int shard = 0; shard < 8; shard++)
+      head_blocked(shard);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int first = 0; first < 7; first++)
+        for (int second = first + 1; second < 8; second++)
+          reply_pair(lane, first, second);
     check_counters(-1);
   endtask
 
@@ -2640,8 +2756,10 @@ module springbok_denc_tb;
       cycle_limit = 70000;
     if (run_index == 11)
       cycle_limit = 40000;
-    if (run_index == 3 || run_index == 5 || run_index == 7)
+    if (run_index == 5 || run_index == 7)
       cycle_limit = 25000;
+    if (run_index == 3)
+      cycle_limit = 40000;
     if (run_index == 12)
       cycle_limit = 40000;
 
