@@ -102,6 +102,44 @@ proc wires {} {
   return $wires
 }
 
+# drivers that the repairs leave over the slew limit, with the routed
+# wire's load, are sized up in their own family and threshold voltage
+proc size_up_slew_drivers {} {
+  set resized {}
+  for {set round 0} {$round < 4} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set changed 0
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} \
+                                   [[$inst getMaster] getName] name family drive fast vt]} {
+        continue
+      }
+      set best {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+          if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] name larger] &&
+              $larger > $drive && ($best eq {} || $larger < [lindex $best 0])} {
+            set best [list $larger $master]
+          }
+        }
+      }
+      if {$best ne {}} {
+        puts "eco: [$inst getName] [[$inst getMaster] getName] -> [[lindex $best 1] getName] for slew at $pin"
+        $inst swapMaster [lindex $best 1]
+        lappend resized [$inst getName]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $resized
+}
+
 annotate
 set routed [figures routed]
 set cells_before [cells]
@@ -117,6 +155,9 @@ repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
   -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 set eco_routed 1
 source flow/$block/eco.tcl
+# hold buffers load the nets that they join, and on route-top-3's ECO a reply
+# crossbar inverter to a partition 160 um away stayed 9.7 ps over the limit
+size_up_slew_drivers
 global_connect
 
 # only new and resized cells move
