@@ -155,8 +155,8 @@ repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
   -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 set eco_routed 1
 source flow/$block/eco.tcl
-# hold buffers load the nets that they join, and on route-top-3's ECO a reply
-# crossbar inverter to a partition 160 um away stayed 9.7 ps over the limit
+# on route-top-3's ECO, repair_design left a reply crossbar inverter that
+# drives 160 um to a partition pin 9.7 ps over the slew limit, untouched
 size_up_slew_drivers
 global_connect
 
