@@ -56,6 +56,31 @@ proc terminal_flop {flops port} {
   return $best
 }
 
+# The buffers that carried the partition's chain output to the port drive
+# nothing once the port moves to the top flop, and their last net keeps the
+# port's name, which the written netlist then joins to the port
+proc drop_dead_buffers {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        return
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    puts "chains: [$inst getName] drives nothing, removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 foreach column {0 1 2 3} {
   set by_height [lsort -integer -index 1 [lmap flop [lindex $columns $column] {
     list $flop [[$flop getBBox] yMin]
@@ -74,7 +99,9 @@ foreach column {0 1 2 3} {
       set last [terminal_flop $segment $sink]
       set segment [lsearch -all -inline -not -exact $segment $last]
       stitch $source $segment [$partition findITerm "scan_in\[$bit\]"]
+      set old [$sink getNet]
       stitch [[$partition findITerm "scan_out\[$bit\]"] getNet] [list $last] $sink
+      drop_dead_buffers $old
       puts "chains: chain $chain, [llength $segment] top flops, then u_shard$shard, then [$last getName]"
     }
   }
