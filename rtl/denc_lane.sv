@@ -247,13 +247,17 @@ module denc_lane #(
     end
   end
 
-  // invariants, simulation only: they hold from the first reset on, since a
-  // simulation from a random start has no state that they can judge before it
+  // invariants, simulation only: they hold from the first full reset on. From
+  // a random start the synchronizer and the reset pipeline (four registers)
+  // can pass up to four low cycles and a high one ahead of the real reset, so
+  // the checks arm at the fifth low cycle in a row
 `ifndef SYNTHESIS
   logic checks_armed = 1'b0;
+  int reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 4) begin
       checks_armed <= 1'b1;
     end
   end
