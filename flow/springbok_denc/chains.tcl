@@ -102,6 +102,13 @@ foreach column {0 1 2 3} {
       set old [$sink getNet]
       stitch [[$partition findITerm "scan_out\[$bit\]"] getNet] [list $last] $sink
       drop_dead_buffers $old
+
+      # unbuffered, the partition's output net itself keeps the port's name,
+      # and the netlist would short it onto the port and the top flop's output
+      set left [$top findNet [$sink getName]]
+      if {$left ne "NULL" && [$left getBTermCount] == 0} {
+        $left rename "u_shard${shard}_scan_out_$bit"
+      }
       puts "chains: chain $chain, [llength $segment] top flops, then u_shard$shard, then [$last getName]"
     }
   }
