@@ -22,18 +22,18 @@ denc_shard,bench_workload_miss_stalled_lane_cycles_percent,40.3
 denc_shard,bench_workload_mixed_max_latency_cycles,76
 denc_shard,bench_workload_mixed_mean_latency_cycles,31.37
 denc_shard,bench_workload_start_ns,301.2
-denc_shard,cell_area_um2,3774.31
-denc_shard,core_area_um2,11548.8
-denc_shard,die_area_um2,11914.5
+denc_shard,cell_area_um2,3785.45
+denc_shard,core_area_um2,11587.8
+denc_shard,die_area_um2,11954
 denc_shard,excepted_endpoints,0
 denc_shard,exceptions,4
-denc_shard,hold_slack_ns,0.005089
+denc_shard,hold_slack_ns,0.007042
 denc_shard,period_ns,1
-denc_shard,power_mw,32.7028
-denc_shard,setup_slack_ns,-0.026255
-denc_shard,synth_cells,22929
-denc_shard,timed_endpoints,16196
-denc_shard,wire_length_um,208929
+denc_shard,power_mw,32.7889
+denc_shard,setup_slack_ns,0.004793
+denc_shard,synth_cells,22570
+denc_shard,timed_endpoints,16284
+denc_shard,wire_length_um,205988
 springbok_denc,bench_cache_depth_entries,12
 springbok_denc,bench_counter_read_cycles,50
 springbok_denc,bench_cycles,49601
@@ -57,16 +57,15 @@ springbok_denc,bench_workload_miss_stalled_lane_cycles_percent,40.3
 springbok_denc,bench_workload_mixed_max_latency_cycles,76
 springbok_denc,bench_workload_mixed_mean_latency_cycles,31.37
 springbok_denc,bench_workload_start_ns,301.2
-springbok_denc,cell_area_um2,4012.61
-springbok_denc,core_area_um2,137640
-springbok_denc,die_area_um2,140904
+springbok_denc,cell_area_um2,3659.75
+springbok_denc,core_area_um2,138011
+springbok_denc,die_area_um2,141280
 springbok_denc,excepted_endpoints,270
 springbok_denc,exceptions,12
-springbok_denc,hold_slack_ns,-0.007445
+springbok_denc,hold_slack_ns,0.010165
 springbok_denc,max_delays_ns,11
 springbok_denc,period_ns,1
-springbok_denc,power_mw,283.484
-springbok_denc,setup_slack_ns,-0.023595
-springbok_denc,synth_cells,23231
-springbok_denc,timed_endpoints,19792
-springbok_denc,wire_length_um,504504
+springbok_denc,setup_slack_ns,-0.002906
+springbok_denc,synth_cells,16933
+springbok_denc,timed_endpoints,19120
+springbok_denc,wire_length_um,485064
