@@ -12,7 +12,7 @@ The design is **not signed off**. The partition passes the sign-off command; the
 - **route-5** (runs/route-5.rst): the partition of this landing, built by make in a working build (not a clean checkout) with 8 threads at commit 9aa3fac, through the routed ECO, the final stage, its views and GDS. The sign-off command in full with `--record` ends **SIGNOFF PASS denc_shard** (28 items), and every own check of the partition passes.
 - **route-top-4** (runs/route-top-4.rst): the top on route-top-3's placement, its clock tree, routes and routed ECO rebuilt in a working build, its final stage with route-5's views. The sign-off command ran in full with `--record`.
 
-No clean `make signoff` has run on this landing. Fixes for the top's open items below are committed but were not run through a top (the scan chain ends, the ECO's setup margin) or ran only in part (the simulation invariants). The next step is the clean rebuild. `make test` passed on a clean clone of commit a2ed24c with an empty HOME (6 of 6, 8 minutes).
+No clean `make signoff` has run on this landing. Fixes for the top's open items below are committed but were not run through a top (the scan chain ends, the ECO's setup margin) or ran only in part (the simulation invariants). The next steps are the ECO's reroute at the top (the 12 ps trial left 11 load pins over the slew limit after the full reroute, runs/route-top-4.rst) and then the clean rebuild. `make test` passed on a clean clone of commit 11defdb with an empty HOME (6 of 6, 8 minutes); the commits after it change the README only.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
