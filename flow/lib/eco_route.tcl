@@ -102,42 +102,66 @@ proc wires {} {
   return $wires
 }
 
-# drivers that the repairs leave over the slew limit, with the routed
-# wire's load, are sized up in their own family and threshold voltage
-proc size_up_slew_drivers {} {
+# Drivers of nets that come within a margin of the slew limit after the
+# repairs, with the routed wires' load, are sized up in their own family and
+# threshold voltage. A pin over the limit is resolved to its net's driver.
+# In a trial on route-top-4's routed database with a 12 ps setup margin,
+# after the reroute 11 load pins of one request crossbar net (a BUFx8
+# driving 70 select and tag gates, 69 fF) were 2 to 10 ps over the limit,
+# and none of them had been over it before the reroute. The limit is tightened by the margin on the
+# design for the search only; the library's limits, which sign-off reads,
+# stay below the value put back after it.
+proc size_up_slew_drivers {limit_ps margin} {
+  set block [ord::get_db_block]
   set resized {}
+  set_max_transition [expr {$limit_ps * (1.0 - $margin / 100.0)}] [current_design]
   for {set round 0} {$round < 4} {incr round} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
-    set changed 0
+    set drivers {}
     foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
-      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net eq ""} {
+        puts "eco: slew at $pin, a port, left to the port buffers"
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [file dirname [get_full_name $driver]] $pin
+      }
+    }
+    set changed 0
+    dict for {name pin} $drivers {
+      set inst [$block findInst $name]
       if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} \
-                                   [[$inst getMaster] getName] name family drive fast vt]} {
+                                   [[$inst getMaster] getName] master family drive fast vt]} {
+        puts "eco: slew at $pin from $name, no standard cell to size"
         continue
       }
       set best {}
       foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-          if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$master getName] name larger] &&
+        foreach candidate [$lib getMasters] {
+          if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] whole larger] &&
               $larger > $drive && ($best eq {} || $larger < [lindex $best 0])} {
-            set best [list $larger $master]
+            set best [list $larger $candidate]
           }
         }
       }
-      if {$best ne {}} {
-        puts "eco: [$inst getName] [[$inst getMaster] getName] -> [[lindex $best 1] getName] for slew at $pin"
-        $inst swapMaster [lindex $best 1]
-        lappend resized [$inst getName]
-        set changed 1
+      if {$best eq {}} {
+        puts "eco: slew at $pin from $name, $master the largest of its family"
+        continue
       }
+      puts "eco: $name $master -> [[lindex $best 1] getName] for slew at $pin"
+      $inst swapMaster [lindex $best 1]
+      lappend resized $name
+      set changed 1
     }
     if {!$changed} {
       break
     }
   }
-  return $resized
+  set_max_transition 1e6 [current_design]
+  return [lsort -unique $resized]
 }
 
 annotate
@@ -156,8 +180,9 @@ repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
 set eco_routed 1
 source flow/$block/eco.tcl
 # on route-top-3's ECO, repair_design left a reply crossbar inverter that
-# drives 160 um to a partition pin 9.7 ps over the slew limit, untouched
-size_up_slew_drivers
+# drives 160 um to a partition pin 9.7 ps over the slew limit, untouched;
+# the setup and hold repairs after it keep no margin of their own
+size_up_slew_drivers 320 10
 global_connect
 
 # only new and resized cells move

@@ -390,5 +390,108 @@ foreach {pattern master count offset tolerance leaves} [source flow/springbok_de
   incr group
 }
 
+# the clock port that a net reaches through buffers alone, or "" behind a
+# gate or any other cell
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The tree builder leaves a few registers far from the others' arrival: in
+# route-top-4 one counter register hung straight on a branch net 34 ps
+# before the mean at the tree (30 ps on the final database), and the ten registers of
+# one spine leaf, fed through a repeater that the net repair added, 38 ps
+# after it (54 ps in the own check on the final database), and the spread
+# between the two was the 84.4 ps that failed the limit of 80.
+# A register outside the designed groups that arrives more than $limit ps
+# from the other registers' mean at SS moves to the nearest tree buffer of
+# the same clock, ungated, that arrives within 12 ps of that mean. Registers
+# behind clock gates stay where they are.
+proc rebalance_outlier_registers {clock limit patterns} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set registers {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$inst getMaster] isBlock] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set grouped 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set grouped 1
+      }
+    }
+    if {!$grouped && [clock_root [$iterm getNet]] eq $clock} {
+      lappend registers [list $iterm [clock_arrival [$inst getName]/CLK]]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap register $registers {lindex $register 1}]] \
+    / [llength $registers]}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] &&
+        [clock_root [[$inst findITerm A] getNet]] eq $clock} {
+      set arrival [clock_arrival [$inst getName]/Y]
+      if {abs($arrival - $mean) < 12} {
+        lappend buffers $inst
+      }
+    }
+  }
+  set moved 0
+  foreach register $registers {
+    lassign $register iterm arrival
+    if {abs($arrival - $mean) <= $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach inst $buffers {
+      lassign [$inst getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
+      }
+    }
+    if {$best eq {}} {
+      flow_fail "no tree buffer of $clock arrives within 12 ps of the mean"
+    }
+    lassign $best inst distance
+    set name [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect [[$inst findITerm Y] getNet]
+    puts "cts: $name from [format %.1f [expr {$arrival - $mean}]] ps off the mean\
+      to [$inst getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: $moved of [llength $registers] $clock registers moved, mean [format %.1f $mean] ps"
+}
+
+set grouped {}
+foreach {pattern master count offset tolerance leaves} [source flow/springbok_denc/skew_groups.tcl] {
+  lappend grouped $pattern
+}
+rebalance_outlier_registers clk 25 $grouped
+
 set clock_pin_delays {}
 
