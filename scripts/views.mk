@@ -113,3 +113,21 @@ check-views-cases:
 	$(call view_case,renamed_pin,^check-views: denc_shard lef-netlist MISS .*LEF pin clear_done is no netlist port)
 	$(call view_case,clock_pin,^check-views: denc_shard liberty-sdc MISS .*clock clk on clk)
 	@echo "check-views-cases: the check missed on each bad view"
+
+# Figures of the integration notes, read from both final databases as they
+# stand. The target has no prerequisites, so it never starts a flow stage.
+INTEGRATION := $(BUILD)/integration
+
+.PHONY: integration-figures
+
+integration-figures:
+	@for db in $(SHARD)/final.odb $(TOP)/final.odb; do \
+	  test -f $$db || { echo "integration-figures: no $$db, both levels must be routed to their final stage first"; exit 1; }; \
+	done
+	mkdir -p $(INTEGRATION)
+	BLOCK=denc_shard IN_DB=$(SHARD)/final.odb OUT=$(INTEGRATION)/denc_shard.txt \
+	  $(call OPENROAD,denc_shard) scripts/integration_figures.tcl > $(INTEGRATION)/denc_shard.log 2>&1 || \
+	  { tail -n 3 $(INTEGRATION)/denc_shard.log; exit 1; }
+	BLOCK=springbok_denc IN_DB=$(TOP)/final.odb OUT=$(INTEGRATION)/springbok_denc.txt \
+	  $(call OPENROAD,springbok_denc) scripts/integration_figures.tcl > $(INTEGRATION)/springbok_denc.log 2>&1 || \
+	  { tail -n 3 $(INTEGRATION)/springbok_denc.log; exit 1; }
