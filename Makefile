@@ -4,10 +4,11 @@ SHELL := /bin/bash
 .NOTINTERMEDIATE:
 
 THREADS ?= 4
-# Layout results depend on the thread count, so each level's is pinned: the
-# partition's records come from 8 threads, the top's from 10
+# Layout results depend on the thread count, so each level's is pinned. The
+# partition's records come from 8 threads. The top's routes run with the
+# machine to themselves and take most of a clean build, so it gets 14
 THREADS_denc_shard ?= 8
-THREADS_springbok_denc ?= 10
+THREADS_springbok_denc ?= 14
 CACHE_DEPTH ?= 12
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
