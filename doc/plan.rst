@@ -267,18 +267,18 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper ``denc_clock_gate
 Clock trees
 -----------
 
-Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (219 ps at SS in the routed partition), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 219 ps, within 14 ps, which is half the step of one delay buffer. Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
+Each level builds its own ``clk`` tree from LVT buffers, routed on M5 and above. Within one corner, the clock arrivals at the registers and macros of a level must spread by at most 80 ps, and their insertion delay must not exceed 350 ps at SS. The partition's macros are left off the tree while it is built and are joined to the leaf buffer nearest their clock pin, so that they are clocked with the registers around them. At the top, a partition's clock pin must lead the top's registers by the partition's own mean insertion delay (235 ps at SS in the routed partition of rebuild-2), and the partition's registers must arrive within 50 ps of the top's mean. The top's register tree is built with the partitions detached. The partitions then get a trunk of their own: a buffer at the clock port, a repeater halfway up the channel, a root in the spine, one branch buffer for each half of the row and one buffer for each pair of facing partition pins. The clock port stands on the south edge, about 350 um of wire from the farthest partition pin, so the trunk cannot reach the pins much sooner than 280 ps at SS. Delay buffers beside the port therefore go ahead of the register tree until the partitions' pins lead its mean by 235 ps, within 14 ps, which is half the step of one delay buffer. Balance is kept, because every picosecond that a partition's registers lag the top's is lost on the reply path into the crossbar. Every level is also timed flat, with both netlists and their parasitics, at SS and FF in both modes.
 
-The top therefore cannot meet the 350 ps insertion target, and has a target of its own, 550 ps at SS. The partition keeps 350 ps. The trunk climbs the channel from the port on M5 to the centre of the spine and runs along it on M4 and M6, about 413 um of routed wire to the outermost pairs of pins. In the routed top of runs/rebuild-1.rst it reached the pins at 246.5 to 264.5 ps at SS (0.64 ps/um over the whole path, 0.47 ps/um in its three long stages).
+The top therefore cannot meet the 350 ps insertion target, and has a target of its own, 570 ps at SS. The partition keeps 350 ps. The trunk climbs the channel from the port on M5 to the centre of the spine and runs along it on M4 and M6, about 413 um of routed wire to the outermost pairs of pins. In the routed top of runs/rebuild-1.rst it reached the pins at 246.5 to 264.5 ps at SS (0.64 ps/um over the whole path, 0.47 ps/um in its three long stages).
 
 ==================================================== ======
 Term at SS                                           ps
 ==================================================== ======
 trunk to the farthest partition pin, 413 um          265
-lead of the pins over the top's register mean        219
+lead of the pins over the top's register mean        235
 latest register above the mean, half of 80 ps       40
 margin for the balance tolerance and rerouting       25
-target, rounded up                                   550
+target, rounded up                                   570
 ==================================================== ======
 
 Register groups whose clock is delayed on purpose are listed in one file, ``flow/springbok_denc/skew_groups.tcl``, which the top's clock script and ``make check-clock-tree`` both read. The only group is the reply crossbar's stage 2 registers (``u_reply_xbar/lrsp_*``), whose data arrive from the partitions across the spine. Two BUFx4 cells go ahead of each of their leaf nets, for a designed offset of 55 ps over the other registers' mean at SS, held within 20 ps (estimated by inserting the cells into the clock-tree database of rebuild-1, with placement parasitics). The second group is the lanes' ``key_ready`` registers. Their next state comes from ``key_valid`` at the west edge, while the placer puts them near the middle of the spine, and at global route their clock came 45 to 50 ps before the mean, so the path from the pin missed by 11 to 12 ps in two trials. One BUFx4 goes ahead of a leaf net of theirs only when that leaf's registers come less than 5 ps after the mean (the offset less its tolerance), for a designed offset of 25 ps within 20 ps. In route-top-3 every leaf took the buffer, and lane 0's register, 26 ps after the mean before it, stood 56 ps after it at sign-off, over the port skew limit of 50 ps; the group's file names for each group whether all its leaves or only the early ones take the cells. The check holds the skew limit and the insertion target over the registers outside the groups. Each group's mean offset must match its designed value within the tolerance and its own spread must stay within 80 ps, so unplanned skew still fails.

@@ -52,7 +52,7 @@ CLOCK_LIMITS ?=
 
 # the top's registers wait for the trunk to the partitions and their own tree,
 # so its target follows from them (implementation plan, section Clock trees)
-TOP_INSERTION_LIMIT_PS ?= 550
+TOP_INSERTION_LIMIT_PS ?= 570
 
 # designed offsets, read by the top's clock script too
 TOP_SKEW_GROUPS ?= flow/springbok_denc/skew_groups.tcl

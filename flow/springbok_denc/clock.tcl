@@ -234,8 +234,10 @@ proc build_block_trunk {iterms port lead} {
   }
 }
 
-# the trunk is balanced on propagated clocks; 219 ps is the routed
-# partition's mean insertion delay at SS
+# the trunk is balanced on propagated clocks; 235 ps is the routed
+# partition's mean insertion delay at SS (route-5, rebuild-2). With the
+# 219 ps of rebuild-1's partition the blocks of route-top-5 ended 28 to
+# 50 ps after the top's registers
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC)
 
@@ -312,7 +314,7 @@ for {set step 1} {$step <= 16} {incr step} {
   set end [$db_block findInst clkchan_delay_$step]
 }
 
-build_block_trunk $block_pins clk 219
+build_block_trunk $block_pins clk 235
 
 # the clock of each leaf group of a skew group's registers passes the group's
 # delay cells, placed beside them; the crossbar's reply registers capture the

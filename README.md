@@ -34,7 +34,7 @@ Open (every miss is a row in signoff/pending):
 - Top gate-level simulation: every run from a random start failed at 4 ns in a PMT invariant, armed by a short low run of the reset pipeline's random state; with the invariants now armed at five low cycles in a row, the synthesized netlist's runs pass (19 of 24 items). The final netlist's runs still fail (`fill_hash_new` in u_shard7's local cache, from every start), cause not found.
 - Top macros: the LEF of `denc_shard` differs from the one that the top was routed with, because route-top-4 was routed on route-4's views and finished with route-5's. A top built by make on the final views does not have this.
 - The top's own clock check reads 84.4 ps of skew at SS outside the designed groups (limit 80; 95.9 in rebuild-1); the groups and the partitions' balance pass.
-- The top misses the plan's 350 ps insertion target by design and is held to its own 550 ps target (implementation plan, section Clock trees).
+- The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees).
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
 - The hand-off views, the latency report and the figures of the integration notes have not been rebuilt on this landing's databases; they come from rebuild-1.
@@ -61,7 +61,7 @@ Figures come from the run that the table names. Figures through a macro path res
 | Partition outline | rectangle at most 2:1, die-area goal 11,795 to 12,035 um2 | 97.1 by 123.1 um die, 11,954 um2 | runs/route-3.rst |
 | Top outline | about 1.4:1, channels at most 12 um, die-area goal 139,500 to 142,300 um2 | 438.9 by 321.0 um (1.37:1), channels 11.9 um (rebuild-1); 141,280 um2 die area by the sign-off command, goal met (route-top-4) | runs/rebuild-1.rst, runs/route-top-4.rst |
 | Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | route-5: every clock item of the sign-off command passes; own check skew 35.7 ps, insertion 220.6 to 256.3 ps at SS | runs/route-5.rst |
-| Clock tree, top | skew at most 80 ps, insertion at most 550 ps (the top's own target), partitions within 50 ps | route-top-4: every clock item of the sign-off command passes (port skew 32.2 ps); own check skew 84.4 ps at SS outside the designed groups (open), insertion 458.0 to 542.4 ps, groups and partition balance pass | runs/route-top-4.rst, `make check-clock-tree` |
+| Clock tree, top | skew at most 80 ps, insertion at most 570 ps (the top's own target), partitions within 50 ps | route-top-4: every clock item of the sign-off command passes (port skew 32.2 ps); own check skew 84.4 ps at SS outside the designed groups (open), insertion 458.0 to 542.4 ps, groups and partition balance pass | runs/route-top-4.rst, `make check-clock-tree` |
 | Scan chains | every chain shifts | partition 2 chains (1,942 and 1,941 flops, route-5); top 17 chains, chain 0 forks at u_shard0's scan_out[0] in route-top-4 (open, fixed in the chain script, not yet run) | `make check-scan-shard`, `make check-scan-top` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `make check-xstate` |
 | Static IR drop | 1% partition, 2% top, 3% in sum | partition 0.63% on the worse rail (route-5); top 0.98% VDD, 1.39% VSS (rebuild-1), not measured on route-top-4 (its workload fails on the final netlist); sums with rebuild-1's top at most 1.61% and 2.02% | runs/route-5.rst, runs/rebuild-1.rst |
