@@ -2,17 +2,17 @@
 
 Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out analytics accelerator. Each lane takes one 64-bit column value per cycle and returns, in arrival order, a 13-bit dictionary code with first-occurrence and overflow flags. One hardened shard partition, `denc_shard`, is placed eight times under the top level `springbok_denc`, which holds the request and reply crossbars and an APB register file. The block is implemented on ASAP7 at 1.0 GHz with 32 `fakeram_256x64` macros, four in each partition, one way each.
 
-![springbok_denc routed, with its eight partitions (route-top-4)](runs/springbok_denc_final.png)
+![springbok_denc routed, with its eight partitions (route-top-5)](runs/springbok_denc_final.png)
 
 ## Status
 
-The design is **not signed off**. The partition passes the sign-off command; the top does not yet. Three builds stand behind the figures below:
+The design is **not signed off**: no clean `make signoff` has yet ended with both levels passing and every own check met. Both levels pass the sign-off command, the top only in a working build, and two own checks of the top miss. The figures below come from these builds:
 
-- **rebuild-1** (runs/rebuild-1.rst): `make signoff` from a clean checkout of commit 56fb0d6, both levels to GDS, every own check and the sign-off command in full at both levels with `--record`.
-- **route-5** (runs/route-5.rst): the partition of this landing, built by make in a working build (not a clean checkout) with 8 threads at commit 9aa3fac, through the routed ECO, the final stage, its views and GDS. The sign-off command in full with `--record` ends **SIGNOFF PASS denc_shard** (28 items), and every own check of the partition passes.
-- **route-top-4** (runs/route-top-4.rst): the top on route-top-3's placement, its clock tree, routes and routed ECO rebuilt in a working build, its final stage with route-5's views. The sign-off command ran in full with `--record`.
+- **rebuild-2** (runs/rebuild-2.rst): `make signoff` from a clean clone of commit cfa0d2d, stopped once the partition had reached its GDS (the top would not have finished within the session), then `make signoff-shard` and the partition's own checks in the same clone. **SIGNOFF PASS denc_shard** (28 items, `--record`), and every own check of the partition passes. Every figure equals route-5's (runs/route-5.rst), which was built at the same thread count in a working build.
+- **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d, built by make in a working build (not a clean checkout) from synthesis to GDS on route-5's partition views, 6 threads to detailed routing and 12 from the routed ECO on. The sign-off command in full with `--record` ends **SIGNOFF PASS springbok_denc** (29 items), after a first run whose only miss was the partition GDS swap of the working build. Own checks: every one passes except the top's flat timing (setup -17.7 ps at SS in func on 2 endpoints) and the top's clock check (partitions 2 and 6 at 50.4 and 50.3 ps from the top's register mean, limit 50).
+- **rebuild-1** (runs/rebuild-1.rst): the last complete `make signoff` from a clean checkout, commit 56fb0d6.
 
-No clean `make signoff` has run on this landing. Fixes for the top's open items below are committed but were not run through a top (the scan chain ends, the ECO's setup margin) or ran only in part (the simulation invariants). The next steps are the ECO's reroute at the top (the 12 ps trial left 11 load pins over the slew limit after the full reroute, runs/route-top-4.rst) and then the clean rebuild. `make test` passed on a clean clone of commit 11defdb with an empty HOME (6 of 6, 8 minutes); the commits after it change the README only.
+The flat-timing miss is the reply head crossing between partitions, which the partitions' views read 64 ps more optimistically than flat timing (input slew and on-chip variation inside the view, runs/route-top-5.rst); its fix is not chosen. The clock miss has a fix (5deaa2c) that has not run. The next step is a top run with both, then a clean `make signoff`, which now takes about 5.5 hours with the top at 14 threads. `make test` passed on a clean clone of commit 7cb8559 with an empty HOME (6 of 6, 12 minutes).
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -29,15 +29,12 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 - The partition's views and the hand-off models read the SPEF after the SDC, so that the SDC's port loads stay out of their arcs, and the views check compares them without derates at the pin's own capacitance plus the load.
 
 Open (every miss is a row in signoff/pending):
-- Top setup misses by 2.9 ps at SS on one endpoint, the request crossbar's arbitration into `sreq_tag` through a buffer of fanout 27, captured 68 ps earlier than launched (route-top-4). The ECO had sized it to +6.9 ps, and the full reroute took 10 ps back; the top's ECO now repairs to 12 ps, which has not yet run to a final stage.
-- Top structure: 16 `scan_out` ports have fighting drivers in the final netlist, because buffers that fed each port from its partition stayed after the chain was moved to end on a top flop, driving a net with the port's name. The same cause fails the own scan shift check (chain 0 forks after u_shard0's `scan_out[0]`) and flat timing (20 loaded nets without parasitics). Fixed in the top's chain script (cd2035c), not yet run through a top.
-- Top gate-level simulation: every run from a random start failed at 4 ns in a PMT invariant, armed by a short low run of the reset pipeline's random state; with the invariants now armed at five low cycles in a row, the synthesized netlist's runs pass (19 of 24 items). The final netlist's runs still fail (`fill_hash_new` in u_shard7's local cache, from every start), cause not found.
-- Top macros: the LEF of `denc_shard` differs from the one that the top was routed with, because route-top-4 was routed on route-4's views and finished with route-5's. A top built by make on the final views does not have this.
-- The top's own clock check reads 84.4 ps of skew at SS outside the designed groups (limit 80; 95.9 in rebuild-1); the groups and the partitions' balance pass.
+- Flat timing of the top (own check): setup misses by 17.7 and 15.1 ps at SS in func, partition 4's reply head across the spine into the reply arbiter copies of partitions 3 and 7 (route-top-5). Through the partitions' views the same path has +46.1 ps. The views' scalar setup arcs take the input buffer at a sharp edge while the top delivers 234 ps of slew, and they carry no derate inside the partition. SS shift and FF in both modes pass.
+- The top's clock check (own check): partitions 2 and 6 stand 50.4 and 50.3 ps after the top's register mean (limit 50), because the trunk was balanced to rebuild-1's partition insertion of 219 ps. The script leads by route-5's 235 ps since 5deaa2c, not yet run. Skew outside the designed groups is 41.6 ps (84.4 in route-top-4), and both groups pass.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees).
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
-- The hand-off views, the latency report and the figures of the integration notes have not been rebuilt on this landing's databases; they come from rebuild-1.
+- The hand-off views, the latency report and the integration notes have not been rebuilt on this landing's databases; they come from rebuild-1. `make integration-figures` reads the notes' layout figures from the final databases.
 
 RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
@@ -45,11 +42,11 @@ Figures come from the run that the table names. Figures through a macro path res
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | route-5 (sign-off command, SIGNOFF PASS): WNS +4.8 ps at SS; route-4: -2.4 ps | runs/route-5.rst |
-| Hold, partition, routed | slack not negative at SS and FF | route-5 (sign-off command): +16.8 ps SS, +7.0 ps FF | runs/route-5.rst |
-| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | route-top-4 (sign-off command, partitions by their views): WNS -2.9 ps on 1 endpoint (open); route-top-3: +3.4 ps | runs/route-top-4.rst, runs/route-top-3.rst |
-| Hold, top, routed | slack not negative at SS and FF | route-top-4 (sign-off command, partitions by their views): +26.8 ps SS, +10.2 ps FF | runs/route-top-4.rst |
-| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | partition alone (route-5): setup +4.8 ps, hold +16.8 ps SS and +7.0 ps FF, both modes; the top's sessions on route-top-4 stop on 20 nets without parasitics (scan_out naming, open); rebuild-1: setup -30.4 ps at SS | `make check-flat-timing`, runs/route-5.rst, runs/route-top-4.rst |
+| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | rebuild-2 (clean clone, sign-off command, SIGNOFF PASS): WNS +4.8 ps at SS; -2.4 ps before the routed ECO | runs/rebuild-2.rst |
+| Hold, partition, routed | slack not negative at SS and FF | rebuild-2 (sign-off command): +16.8 ps SS, +7.0 ps FF | runs/rebuild-2.rst |
+| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | route-top-5 (working build, sign-off command, SIGNOFF PASS, partitions by their views): WNS +19.5 ps at SS | runs/route-top-5.rst |
+| Hold, top, routed | slack not negative at SS and FF | route-top-5 (sign-off command, partitions by their views): +21.0 ps SS, +6.8 ps FF | runs/route-top-5.rst |
+| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | partition alone (rebuild-2): setup +4.8 ps, hold +16.8 ps SS and +7.0 ps FF, both modes; top with every partition (route-top-5): setup -17.7 ps at SS in func on 2 endpoints (open), SS shift and FF pass (hold +6.8 ps at FF) | `make check-flat-timing`, runs/route-top-5.rst |
 | Hit keys per cycle | at least 8 | 8.000 | bench `test=workload`, route-3 run |
 | Miss keys per cycle | at least 4 | 4.778 | bench `test=workload`, route-3 run |
 | Hit latency | at most 7 cycles | 7 on every lane | bench `test=latency`, doc/latency.rst |
@@ -57,17 +54,17 @@ Figures come from the run that the table names. Figures through a macro path res
 | Partition size | about 23,000 cells | 22,570 cells synthesized (`CACHE_DEPTH` 12), 26,696 placed and routed | runs/route-4.rst |
 | Top size | about 14,000 cells (planned size corrected to about 17,000, doc/plan.rst) | 16,933 cells synthesized | doc/plan.rst, section Top-level units |
 | Partition utilization | 53% at the floorplan | 52.9% at the floorplan, 57.4% routed | runs/route-4.rst |
-| SLVT share | at most 25% of cells | 2.1% partition (route-5); 0.0% top and 1.8% flat (route-top-4), final netlists | `make check-vt`, runs/route-top-4.rst |
+| SLVT share | at most 25% of cells | 2.1% partition; 0.1% top and 1.8% flat (route-top-5), final netlists | `make check-vt`, runs/route-top-5.rst |
 | Partition outline | rectangle at most 2:1, die-area goal 11,795 to 12,035 um2 | 97.1 by 123.1 um die, 11,954 um2 | runs/route-3.rst |
-| Top outline | about 1.4:1, channels at most 12 um, die-area goal 139,500 to 142,300 um2 | 438.9 by 321.0 um (1.37:1), channels 11.9 um (rebuild-1); 141,280 um2 die area by the sign-off command, goal met (route-top-4) | runs/rebuild-1.rst, runs/route-top-4.rst |
-| Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | route-5: every clock item of the sign-off command passes; own check skew 35.7 ps, insertion 220.6 to 256.3 ps at SS | runs/route-5.rst |
-| Clock tree, top | skew at most 80 ps, insertion at most 570 ps (the top's own target), partitions within 50 ps | route-top-4: every clock item of the sign-off command passes (port skew 32.2 ps); own check skew 84.4 ps at SS outside the designed groups (open), insertion 458.0 to 542.4 ps, groups and partition balance pass | runs/route-top-4.rst, `make check-clock-tree` |
-| Scan chains | every chain shifts | partition 2 chains (1,942 and 1,941 flops, route-5); top 17 chains, chain 0 forks at u_shard0's scan_out[0] in route-top-4 (open, fixed in the chain script, not yet run) | `make check-scan-shard`, `make check-scan-top` |
+| Top outline | about 1.4:1, channels at most 12 um, die-area goal 139,500 to 142,300 um2 | 439.3 by 321.6 um (1.37:1), widest channel 11.8 um, 141,280 um2 die area by the sign-off command, goal met (route-top-5) | runs/route-top-5.rst, `make integration-figures` |
+| Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | rebuild-2: every clock item of the sign-off command passes; own check skew 35.7 ps, insertion 220.6 to 256.3 ps at SS | runs/rebuild-2.rst |
+| Clock tree, top | skew at most 80 ps, insertion at most 570 ps (the top's own target), partitions within 50 ps | route-top-5: every clock item of the sign-off command passes (port skew 42.2 ps); own check skew 41.6 ps at SS outside the designed groups, insertion 434.5 to 476.1 ps, groups pass, partitions 2 and 6 at 50.4 and 50.3 ps (open, fix 5deaa2c not run) | runs/route-top-5.rst, `make check-clock-tree` |
+| Scan chains | every chain shifts | partition 2 chains (1,942 and 1,941 flops, rebuild-2); top 17 chains of 50 to 2,333 flops, 34,958 in all (route-top-5) | `make check-scan-shard`, `make check-scan-top` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `make check-xstate` |
-| Static IR drop | 1% partition, 2% top, 3% in sum | partition 0.63% on the worse rail (route-5); top 0.98% VDD, 1.39% VSS (rebuild-1), not measured on route-top-4 (its workload fails on the final netlist); sums with rebuild-1's top at most 1.61% and 2.02% | runs/route-5.rst, runs/rebuild-1.rst |
-| DRC and LVS | no class beyond a stock block's | the deck and LVS pass at both levels (route-5, route-top-4); M6.W.2 is gone at the top | runs/route-5.rst, runs/route-top-4.rst |
-| Coverage | 90% of lines and branches | 100% lines and branches in the partition (route-3); 100% and 99.2% at the top (route-top-4) | runs/route-3.rst, runs/route-top-4.rst |
-| Withdrawn macro | no netlist contains `fakeram_256x128` | none in the synthesized, scan and final netlists of route-3 and the top's synthesized and scan netlists of route-top-2; none in any netlist of rebuild-1 | `make check-withdrawn` |
+| Static IR drop | 1% partition, 2% top, 3% in sum | partition 0.62% VDD and 0.63% VSS (rebuild-2); top 0.71% VDD and 1.02% VSS (route-top-5); sums 1.33% and 1.65% | runs/rebuild-2.rst, runs/route-top-5.rst |
+| DRC and LVS | no class beyond a stock block's | the deck and LVS pass at both levels (rebuild-2, route-top-5; at the top the deck reads 291 of 1,452 windows, drawn by its seed) | runs/rebuild-2.rst, runs/route-top-5.rst |
+| Coverage | 90% of lines and branches | 100% lines and branches in the partition (rebuild-2); 100% and 99.2% at the top (route-top-5) | runs/route-top-5.rst |
+| Withdrawn macro | no netlist contains `fakeram_256x128` | none in any netlist of rebuild-1, of rebuild-2's partition and of route-top-5's top | `make check-withdrawn` |
 
 ## Using it
 
