@@ -96,10 +96,10 @@ With every partition linked in, two paths miss setup at SS in func: the reply he
    required                        1372.7        required                1078.1
    slack                            -17.7        slack                     46.1
 
-The launch side agrees within 4 ps, so the difference is on the capture side, and it has two parts, estimated from the figures above and the partition's own flat check:
+The launch side agrees within 4 ps, so the difference is on the capture side, and it has two parts:
 
-- Input slew. The top delivers the heads with 234 ps of slew, while the partition's SDC drives its inputs from a buffer with a sharp edge. Relative to the capturing register's clock the heads arrive about as late in flat timing as the partition's budget assumes (about 634 against 637 ps), yet the partition alone reads every input path at +11.2 ps or better and flat timing this one at -17.7 ps, so at least about 29 ps come from the slower edge at the input buffer and its loads.
-- On-chip variation inside the view. The view's setup arc for the pin is a scalar (143.5 ps), written without derates, and the top derates only delay arcs, so the 5% on the capture partition's internal path and clock (about 500 ps together) and the difference in reconvergence credit, about 35 ps in all, appear in flat timing and in the partition alone but not through the view.
+- Input slew. The top delivers the heads with 234 ps of slew, while the views are written from the partition's SDC without a driving cell, so the input buffer is characterised at a sharp edge. A view written from rebuild-2's partition at SS with a 234 ps transition on the heads' inputs (the same session as ``make abstract-shard``, plus ``set_input_transition``) gives this pin a setup arc of 179.9 ps rather than 143.5 ps, so the slew accounts for about 36 ps.
+- On-chip variation inside the view. The view's arcs are written without derates, and the top derates only delay arcs, so the 5% on the capture partition's internal path and clock and the difference in reconvergence credit, the remaining 28 ps or so, appear in flat timing but not through the view.
 
 The partition's own budget for these inputs (560 ps, plan section Port budgets) was met: through the views the heads reached the pin at 1032.0 ps, about 530 ps after the register mean of partition 3 (266.6 ps at its clock pin and 235.3 ps inside, by the own clock check).
 
