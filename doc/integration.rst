@@ -3,7 +3,7 @@ Springbok-DENC integration notes
 
 Springbok-DENC (``springbok_denc``) is an eight-lane dictionary encoder for ASAP7 at 1.0 GHz, delivered to the chip as one hard block. Each lane takes one 64-bit column value per cycle on the west edge and returns, in arrival order, a 13-bit code with first-occurrence and overflow flags on the east edge. Inside the block, eight copies of the hardened partition ``denc_shard`` stand in two rows of four on either side of a horizontal spine, and each partition holds four ``fakeram_256x64`` macros, 32 in all. Two instances of the block are placed beside the column-scan clusters.
 
-The block is not signed off (section Open items). Figures come from the clean rebuild rebuild-1 of commit 56fb0d6 (runs/rebuild-1.rst). Figures said to be measured on the final databases of rebuild-1 were read from those databases with OpenROAD. Function, resets and budgets are those of the implementation plan and the interface specification.
+The block is not signed off (section Open items). The partition is that of rebuild-2, a clean clone of commit cfa0d2d whose sign-off run ended SIGNOFF PASS (runs/rebuild-2.rst), and its figures are identical to those of route-5 (runs/route-5.rst). The top is that of route-top-5, a working build of the same commit's top flow on route-5's partition views (runs/route-top-5.rst). Layout figures were printed by ``make integration-figures`` on the final databases of route-top-5 and rebuild-2. Function, resets and budgets are those of the implementation plan and the interface specification.
 
 Outline and placement
 ---------------------
@@ -13,13 +13,13 @@ Outline and placement
    :widths: 30 70
 
    * - Item
-     - Value (measured on the final databases of rebuild-1)
+     - Value (final database of route-top-5)
    * - Outline
-     - 438.912 by 321.030 um, 140,903.9 um2 (1.37:1)
+     - 439.344 by 321.570 um, 141,279.9 um2 (1.37:1)
    * - Core
      - 2.160 um inside every edge, no cell nearer the edge
    * - Site and row grid
-     - 8,128 sites of 0.054 um across, 1,189 rows of 0.270 um up
+     - 8,136 sites of 0.054 um across, 1,191 rows of 0.270 um up
    * - Signal routing
      - M1 to M7 (M1 to M6 inside the partitions)
    * - Power routing
@@ -30,7 +30,7 @@ Outline and placement
 Orientations
 ~~~~~~~~~~~~
 
-The supply pins are vertical M9 straps, and the west and east pins are on M4, which runs horizontally in the kit. Every 90-degree rotation would turn both across their preferred direction and is not allowed. Of the remaining four, R0 and MX leave the x positions of the M9 straps unchanged, and both instances then fit one chip strap pattern. MY and R180 move a strap from x to 438.912 um minus x, which puts the straps 7.408 um (modulo their 10.8 um spacing) off the R0 pattern. No origin on the placement grid below corrects this, because 7.408 um is not a multiple of 0.432 um.
+The supply pins are vertical M9 straps, and the west and east pins are on M4, which runs horizontally in the kit. Every 90-degree rotation would turn both across their preferred direction and is not allowed. Of the remaining four, R0 and MX leave the x positions of the M9 straps unchanged, and both instances then fit one chip strap pattern. MY and R180 move a strap from x to 439.344 um minus x, which puts the straps 6.976 um (modulo their 10.8 um spacing) off the R0 pattern. No origin on the placement grid below corrects this, because 6.976 um is not a multiple of 0.432 um.
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +78,12 @@ The origin (the lower-left corner of the placed outline) must lie on the site an
      - a multiple of 2.160 um
    * - MX
      - a multiple of 0.432 um
-     - 1.890 um plus a multiple of 2.160 um
+     - 1.350 um plus a multiple of 2.160 um
 
 Pins
 ----
 
-Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner (measured on the final databases of rebuild-1). Under MX a y coordinate becomes 321.030 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
+Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner, measured on the final database of route-top-5. Under MX a y coordinate becomes 321.570 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -96,29 +96,29 @@ Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, cen
    * - West
      - M4
      - for each lane i from 0 to 7: ``key_valid[i]``, ``key_data[64i+63:64i]``, ``key_ready[i]``
-     - y 131.436 to 189.420
+     - y 131.724 to 189.660
    * - East
      - M4
      - for each lane i from 0 to 7: ``code_valid[i]``, ``code_value[13i+12:13i]``, ``code_first[i]``, ``code_overflow[i]``
-     - y 131.436 to 188.796
+     - y 131.724 to 189.036
    * - North
      - M5
      - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``
-     - x 179.484 to 259.452
+     - x 179.676 to 259.644
    * - South
      - M5
      - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
-     - x 199.500 to 231.996
+     - x 199.692 to 232.188
    * - South
      - M5
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - x 236.652, 237.564, 238.524, 239.436
+     - x 236.844, 237.756, 238.716, 239.628
    * - Over the die
      - M9
      - ``VDD``, ``VSS`` (section Power)
      - whole width
 
-The key and code pins lie within the height of the spine (y 130.410 to 190.620 um). Each lane has a window of its own.
+The key and code pins lie within the height of the spine (y 130.680 to 190.890 um). Each lane has a window of its own.
 
 .. list-table::
    :header-rows: 1
@@ -128,29 +128,29 @@ The key and code pins lie within the height of the spine (y 130.410 to 190.620 u
      - Key pins, y (um)
      - Code pins, y (um)
    * - 0
-     - 131.436 to 138.396
-     - 131.436 to 137.532
+     - 131.724 to 138.684
+     - 131.724 to 137.820
    * - 1
-     - 138.732 to 145.692
-     - 138.780 to 144.876
+     - 139.020 to 145.980
+     - 139.020 to 145.116
    * - 2
-     - 146.028 to 152.988
-     - 146.076 to 152.172
+     - 146.268 to 153.228
+     - 146.364 to 152.460
    * - 3
-     - 153.276 to 160.236
-     - 153.420 to 159.516
+     - 153.564 to 160.524
+     - 153.660 to 159.756
    * - 4
-     - 160.572 to 167.532
-     - 160.716 to 166.812
+     - 160.860 to 167.820
+     - 161.004 to 167.100
    * - 5
-     - 167.868 to 174.828
-     - 168.060 to 174.156
+     - 168.108 to 175.068
+     - 168.300 to 174.396
    * - 6
-     - 175.164 to 182.124
-     - 175.356 to 181.452
+     - 175.404 to 182.364
+     - 175.644 to 181.740
    * - 7
-     - 182.412 to 189.420
-     - 182.700 to 188.796
+     - 182.700 to 189.660
+     - 182.940 to 189.036
 
 Clocks
 ------
@@ -168,18 +168,20 @@ The block has two clocks, ``clk`` for the core and ``pclk`` for the APB register
      - Insertion at FF, min / mean / max
    * - ``clk``
      - 1.0 ns, 10.0 ns
-     - 4,012 in the top
-     - 446.9 / 478.2 / 542.8 ps
-     - 290.2 / 308.6 / 361.1 ps
+     - 3,844 in the top
+     - 434.5 / 458.3 / 476.1 ps
+     - 263.4 / 290.5 / 306.5 ps
    * - ``pclk``
      - 10.0 ns, 10.0 ns
      - 50
-     - 189.0 / 194.4 / 200.4 ps
-     - 130.0 / 136.1 / 141.4 ps
+     - 223.7 / 231.1 / 239.3 ps
+     - 144.5 / 149.5 / 158.2 ps
 
-The insertion delays are those of ``make check-clock-tree`` on the final databases of rebuild-1. The partitions' registers are not counted in the ``clk`` row. Their clock pins are reached over a trunk of their own at 246.5 to 264.5 ps at SS, each partition's tree adds 218.5 to 269.6 ps (mean 236.1 ps), and every partition stands within 4.4 to 22.4 ps of the top's register mean (limit 50 ps).
+The insertion delays are late arrivals with the constraints' derates, from ``make check-clock-tree`` on the final databases of route-top-5, and the register counts come from ``make integration-figures``. The ``clk`` insertion delays leave out the two register groups that are clocked late by design (implementation plan, section Clock trees), although the register count includes them. The reply crossbar's 160 stage 2 registers arrive 56.0 ps after the other registers' mean at SS (504.4 to 525.2 ps), and the eight lanes' ``key_ready`` registers 24.0 ps after it (465.7 to 498.3 ps). At FF the offsets are 32.5 and 14.8 ps.
 
-The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). The chip's clock must therefore reach the block's ``clk`` pin 478 ps at SS (309 ps at FF) ahead of the chip registers that exchange data with the block, and its ``pclk`` pin 194 ps at SS (136 ps at FF) ahead of the chip's APB registers. Any difference between the chip's lead and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target (section Open items).
+The partitions' registers are not counted in the ``clk`` row either. Their clock pins are reached over a trunk of their own at 251.5 to 273.4 ps at SS, and each partition's tree adds 220.6 to 256.3 ps (register mean 235.3 ps, rebuild-2). The partitions then stand 28.5 to 50.4 ps after the top's register mean at SS (limit 50 ps), and 12.9 to 33.0 ps after it at FF. ``u_shard2`` and ``u_shard6`` exceed the limit at SS by 0.4 and 0.3 ps (section Open items).
+
+The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). That mean takes each register's arrival midway between its early and late value, so it lies below the late arrivals of the table. The sign-off command reads it as 429.5 ps at SS and 272.9 ps at FF for ``clk``, and 215.6 ps at SS and 139.6 ps at FF for ``pclk``. The chip's clock must therefore reach the block's ``clk`` pin 429.5 ps at SS (272.9 ps at FF) ahead of the chip registers that exchange data with the block, and its ``pclk`` pin 215.6 ps at SS (139.6 ps at FF) ahead of the chip's APB registers. Any difference between the chip's clock advance and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target and within the top's own target of 550 ps (implementation plan, section Clock trees).
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between them passes a two-flop synchronizer inside the block or is qualified by one (interface specification, section Clock-domain crossings). The chip needs no phase relation between the two clocks.
 
@@ -261,12 +263,12 @@ Port delays count from the clock arrival at the block's register nearest the mea
      - held at 0
      - held at 1
 
-In rebuild-1, 71 ports met logic with no buffer between (``key_data`` among them), and ``scan_in[5]`` missed hold by 7.4 ps at SS (section Open items).
+In route-top-5 no port meets logic without a buffer between, every port register stands within 42.2 ps of its clock's mean at SS (limit 50 ps), and the smallest hold slack at a port is +6.8 ps at FF, from ``key_data[345]`` (sign-off command).
 
 Power
 -----
 
-The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final databases of rebuild-1 as below.
+The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final database of route-top-5 as below.
 
 .. list-table::
    :header-rows: 1
@@ -279,13 +281,38 @@ The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every
    * - VSS
      - 6.360 + n × 21.600, n = 0 to 19
      - 1.600 um
-     - 2.151 to 319.452
+     - 2.151 to 319.419
    * - VDD
      - 17.160 + n × 21.600, n = 0 to 19
      - 1.600 um
-     - 2.151 to 318.879
+     - 2.151 to 319.419
 
-Further VDD and VSS pin shapes are cut at the spine, with one piece below y = 141.252 um and one above y = 182.852 um. They are 1.6 um VDD shapes at x = 109.076, 217.476 and 325.876 um, and narrow shapes beside the west edge (VDD at 3.756 to 4.156 um, VSS at 4.236 to 4.636 um) and the east edge (VDD at 433.796 to 434.596 um, VSS at 435.156 to 435.956 um).
+Further VDD and VSS pin shapes stop at the spine, in pieces below and above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 15 45
+
+   * - Net
+     - x (um)
+     - Width
+     - Extent, y (um)
+   * - VDD
+     - 2.196, 108.596, 216.196 and 324.996 (left edges)
+     - 1.600 um
+     - 6.460 to 131.260 and 190.060 to 314.860
+   * - VDD
+     - 433.796 to 435.396
+     - 1.600 um
+     - 6.460 to 131.260
+   * - VDD
+     - 433.556 to 434.356
+     - 0.800 um
+     - 188.460 to 314.860
+   * - VSS
+     - 434.916 to 435.716
+     - 0.800 um
+     - 188.460 to 314.860
 
 Inside the block, the M9 straps are joined by V8 arrays (cut pitch 0.114 um) to horizontal M8 straps, which are the top's own straps in the spine, channels and margins and the partitions' supply pins over the partitions. The M8 straps are joined by via stacks to vertical M5 straps, which are joined to the M6 straps and to the M1 and M2 rails.
 
@@ -295,26 +322,26 @@ Inside the block, the M9 straps are joined by V8 arrays (cut pitch 0.114 um) to 
 
    * - Layer
      - Direction
-     - rebuild-1 (commit 56fb0d6)
-     - Flow of commit 5c93bd7 and later (not routed yet)
+     - Top (route-top-5)
+     - Partition (rebuild-2)
    * - M9
      - vertical
      - 1.6 um at 21.6 um for each net, the block's pins
-     - unchanged
+     - none
    * - M8
      - horizontal
-     - 1.6 um at 10.8 um in the top, 1.6 um at 21.6 um in the partitions
-     - 0.6 um at 5.4 um at both levels
+     - 0.6 um at 5.4 um in the spine, channels and margins
+     - 0.6 um at 5.4 um, the partition's pins
    * - M6
      - horizontal
      - 0.288 um at 5.4 um
-     - unchanged
+     - 0.288 um at 5.4 um
    * - M5
      - vertical
      - 0.12 um at 5.4 um
-     - 0.12 um at 2.7 um in the partitions, 5.4 um in the top
+     - 0.12 um at 5.4 um, and at 2.7 um over the macros
 
-The chip connects to the block on M9 only, and it must join every VDD and VSS shape, because the block's IR-drop figures take all of them as ideal sources. The kit's layer above M9 is Pad, which runs horizontally. The chip can therefore cross the block with Pad straps and drop V9 arrays onto every M9 strap, in the way the top drops V8 arrays from its M9 straps onto the partitions' M8 pins. The block's M9 straps stop between 1.578 and 2.151 um inside the north and south edges, and chip M9 straps can reach them only by entering the outline. Neither way has been tried.
+The chip connects to the block on M9 only, and it must join every VDD and VSS shape, because the block's IR-drop figures take all of them as ideal sources. The kit's layer above M9 is Pad, which runs horizontally. The chip can therefore cross the block with Pad straps and drop V9 arrays onto every M9 strap, in the way the top drops V8 arrays from its M9 straps onto the partitions' M8 pins. The block's M9 straps stop 2.151 um inside the north and south edges, and chip M9 straps can reach them only by entering the outline. Neither way has been tried.
 
 .. list-table::
    :header-rows: 1
@@ -324,30 +351,30 @@ The chip connects to the block on M9 only, and it must join every VDD and VSS sh
      - Value
      - Run
    * - Power at TT (0.70 V)
-     - 283.5 mW, of which 261.6 mW in the eight partitions (estimate, with each macro assumed to draw 2.0 mW)
-     - sign-off command, rebuild-1
+     - 283.2 mW, of which 262.3 mW in the eight partitions at 32.79 mW each (estimate, with each macro assumed to draw 2.0 mW)
+     - sign-off command, route-top-5 and rebuild-2
    * - Static drop, top grid
-     - 0.98% on VDD, 1.39% on VSS (limit 2%)
-     - sign-off command, rebuild-1
+     - 0.71% on VDD, 1.02% on VSS (limit 2%)
+     - sign-off command, route-top-5
    * - Static drop, partition
-     - 7.05% on VDD, 7.07% on VSS (limit 1%, open)
-     - sign-off command, rebuild-1
+     - 0.62% on VDD, 0.63% on VSS (limit 1%)
+     - sign-off command, rebuild-2
 
-The specification's 3% static drop per rail is shared as 1% in the partition and 2% in the top grid (implementation plan, section Power). The chip grid's own drop up to the M9 pins comes on top of these figures.
+The specification's 3% static drop per rail is shared as 1% in the partition and 2% in the top grid (implementation plan, section Power). Added, the two levels' worst drops come to 1.33% on VDD and 1.65% on VSS. The chip grid's own drop up to the M9 pins comes on top of these figures.
 
 Keep-outs and halos
 -------------------
 
 Every routing layer from M1 to M9 is in use over the whole outline. Signals use M1 to M7, M8 carries the straps of both levels and M9 the supply pins. The chip must treat the outline as blocked on M1 to M9 and connect only at the pins. Routing over the block was not examined.
 
-Inside the block, no cell stands within 2.160 um of the edge, and the rows are cut 2.0 um round each partition and, inside a partition, 2.0 um round each macro. A halo of 2 um round the outline, the same as the top keeps round each partition, is advised so that the edge pins on M4 and M5 stay reachable.
+Inside the block, no cell stands within 2.160 um of the edge. The nearest rows stand 2.052 to 2.160 um from each partition and, inside a partition, 2.010 to 2.052 um from each macro. A halo of 2 um round the outline, the same as the top keeps round each partition, is advised so that the edge pins on M4 and M5 stay reachable.
 
 Scan chains
 -----------
 
-The block has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 15 are clocked by ``clk``. Chain k runs through the top's own ``clk`` registers in the column of partition k / 2 (the southern half of the column for the lower partition, the northern half for the upper one) and then through chain k mod 2 of ``u_shard`` k / 2. Chain 16 holds the 50 ``pclk`` registers. Chains are shifted in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 10 ns), and ``scan_en`` and ``test_mode`` are held at 0 in ``func``. No other test mode is constrained.
+The block has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 15 are clocked by ``clk``. Chain k runs through the top's own ``clk`` registers in the column of partition k / 2 (the southern half of the column for the lower partition, the northern half for the upper one), then through chain k mod 2 of ``u_shard`` k / 2, and ends on the top register of its segment nearest the ``scan_out`` pin. Chain 16 holds the 50 ``pclk`` registers. Chains are shifted in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 10 ns), and ``scan_en`` and ``test_mode`` are held at 0 in ``func``. No other test mode is constrained.
 
-The lengths are those of rebuild-1, taken from the chain stitching of its placement step. The block holds 34,950 scan flops, 4,062 in the top and 3,861 in each partition (two chains of 1,931 and 1,930). ``make check-scan-shard check-scan-top`` shifted every chain of rebuild-1.
+The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-figures`` on the final databases of route-top-5 and its partition. The block holds 34,958 scan flops, 3,894 in the top and 3,883 in each partition (two chains of 1,942 and 1,941). ``make check-scan-top`` shifted every chain of route-top-5, and ``make check-scan-shard`` both chains of rebuild-2.
 
 .. list-table::
    :header-rows: 1
@@ -360,49 +387,51 @@ The lengths are those of rebuild-1, taken from the chain stitching of its placem
      - Length
    * - 0, 1
      - ``clk``
-     - 244, 244
+     - 215, 215
      - ``u_shard0`` chains 0, 1
-     - 2,175, 2,174
+     - 2,157, 2,156
    * - 2, 3
      - ``clk``
-     - 388, 387
+     - 391, 390
      - ``u_shard1`` chains 0, 1
-     - 2,319, 2,317
+     - 2,333, 2,331
    * - 4, 5
      - ``clk``
-     - 295, 294
+     - 269, 269
      - ``u_shard2`` chains 0, 1
-     - 2,226, 2,224
+     - 2,211, 2,210
    * - 6, 7
      - ``clk``
-     - 77, 76
+     - 86, 86
      - ``u_shard3`` chains 0, 1
-     - 2,008, 2,006
+     - 2,028, 2,027
    * - 8, 9
      - ``clk``
-     - 245, 244
+     - 216, 215
      - ``u_shard4`` chains 0, 1
-     - 2,176, 2,174
+     - 2,158, 2,156
    * - 10, 11
      - ``clk``
-     - 388, 387
+     - 391, 390
      - ``u_shard5`` chains 0, 1
-     - 2,319, 2,317
+     - 2,333, 2,331
    * - 12, 13
      - ``clk``
-     - 295, 294
+     - 270, 269
      - ``u_shard6`` chains 0, 1
-     - 2,226, 2,224
+     - 2,212, 2,210
    * - 14, 15
      - ``clk``
-     - 77, 77
+     - 86, 86
      - ``u_shard7`` chains 0, 1
-     - 2,008, 2,007
+     - 2,028, 2,027
    * - 16
      - ``pclk``
      - 50
      - nothing
      - 50
+
+The top register counts include the register that ends each chain.
 
 Kit set-up
 ----------
@@ -414,102 +443,47 @@ The flow reads the ASAP7 platform through a copy at build/kit/asap7, from which 
 - It fails if any file of the copy, compressed Liberty and GDS included, still names the macro.
 - It replaces an existing copy only when the contents differ, to avoid disturbing runs that read it.
 
-It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in rebuild-1. Chip-level runs that read the block should read the platform through the same copy.
+It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in the synthesized, scan and final netlists of route-top-5 and its partition, nor in those of rebuild-2. Chip-level runs that read the block should read the platform through the same copy.
 
 Typical-only SRAM views
 -----------------------
 
-``fakeram_256x64`` has a typical timing view only. The constraints of both levels derate its cell delays by 10% (0.90 early, 1.10 late) in every corner, where the kit's cells take 5%, and the partition's SS, TT and FF timing views are written from its routed database with that view. Every slack or delay on a path through a macro is therefore an estimate, at both levels and in the chip. The key, code and APB ports start and end at the top's own registers (implementation plan, section Hit path), and their budgets include no macro arc. The power figures are estimates as well, because each macro's draw is an assumed 2.0 mW.
+``fakeram_256x64`` has a typical timing view only. The constraints of both levels derate its cell delays by 10% (0.90 early, 1.10 late) in every corner, where the kit's cells take 5%, and the partition's SS, TT and FF timing views are written from its routed database with that view. Every slack or delay on a path through a macro is therefore an estimate, at both levels and in the chip. The key, code and APB ports start and end at the top's own registers (implementation plan, section Hit path), and their budgets include no macro arc. The power and IR-drop figures are estimates as well, because each macro's draw is an assumed 2.0 mW.
 
 Open items
 ----------
 
-The block is not signed off. The sign-off command ran in full at both levels on rebuild-1 (commit 56fb0d6) and ended OPEN for the partition and FAIL for the top. The top's only failure was a pending row that no longer matched a miss, and that row has since been removed. The items below are open in rebuild-1, as listed in signoff/pending and in the README, section Status. The last row, the block's abstract, is added for the chip.
+The block is not signed off. route-top-5 is a working build, not a clean checkout, and two of the top's own checks fail on it. The sign-off command ran twice on its final databases with ``--record``. The first run ended SIGNOFF FAIL springbok_denc with levels as its only failure, because no run of the partition's own had judged the partition's GDS in that build. The second ran after rebuild-2's partition GDS had been streamed into the top's GDS, read rebuild-2's PASS report of the partition, which judged that GDS, and ended SIGNOFF PASS springbok_denc with 29 items passed. The partition passes the sign-off command and every own check that ran on it in rebuild-2 (runs/rebuild-2.rst). The items below are those still open after the second run and the own checks of route-top-5. Slack through a macro is an estimate (section Typical-only SRAM views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 40 30
+   :widths: 12 16 42 30
 
    * - Level
      - Item
-     - rebuild-1
-     - Since
-   * - Partition
-     - setup
-     - -26.3 ps at SS in ``func`` (226 of 7,983 endpoints, TNS -2,956 ps), from the hash register through the PMT's merge compare into the ROB's code register
-     - needs an RTL change
-   * - Partition
-     - electrical
-     - 18 pins over the 320 ps slew limit at SS (worst 333.4 ps), 60 ports meeting logic with no buffer
-     - every port buffered at placement, tried to global route only
-   * - Partition
-     - IR drop
-     - 7.07% against 1%
-     - grid of 5c93bd7, estimated at 0.75%, not read by the sign-off command
-   * - Partition
-     - DRC
-     - 70 markers of M6.W.2
-     - 0.6 um M8 straps, not through the deck
-   * - Top
-     - setup
-     - -23.6 ps at SS in ``func`` (69 of 9,710 endpoints, TNS -525.5 ps), from the partitions' reply outputs into ``u_reply_xbar/lrsp_*``
-     - reply registers' clocks delayed by two buffers, not routed
-   * - Top
-     - hold
-     - -7.4 ps at SS from ``scan_in[5]``, -2.8 ps at FF on the counter snapshot chain (4 endpoints)
-     - no change yet
-   * - Top
-     - electrical
-     - 21 pins over the slew limit at SS (worst 418.0 ps), 71 ports meeting logic with no buffer
-     - every port buffered at placement, not routed
-   * - Top
-     - clocks
-     - port register ``u_counters/snapshot_request`` 61.2 ps from the mean arrival at SS and 53.6 ps at TT (limit 50 ps), 40 clock pins with slews up to 78.9 ps at TT (limit 60 ps) behind the ``pclk`` tree's leaf buffers
-     - cause of the slews not analysed
-   * - Top
-     - DRC
-     - 841 markers of M6.W.2 in 291 of 1,452 windows
-     - 0.6 um M8 straps, not through the deck
-   * - Top
-     - levels
-     - the partition's run is not a pass
-     - no change yet
+     - route-top-5
+     - Earlier builds
    * - Top, flat
      - flat timing (own check)
-     - setup -30.4 ps at SS in ``func`` across the top, hold -28.1 ps at SS and -6.3 ps at FF from ``scan_in[5]``
-     - no change yet
+     - setup -17.7 ps at SS in ``func`` (TNS -32.7 ps) on the reply head of ``u_shard4`` across the spine into the reply arbiter copies of ``u_shard3`` and ``u_shard7``. Through the partitions' Liberty views the same path reads +46.1 ps, and the sign-off command's worst setup slack at SS is +19.5 ps. The views take the input buffer at a sharp edge, while the top delivers 234 ps of slew, and carry no derate inside the partition (runs/route-top-5.rst). ``shift`` at SS and both modes at FF pass, and hold is +21.0 ps at SS and +6.8 ps at FF
+     - The sessions of route-top-4 stopped on 20 nets without parasitics, and rebuild-1 missed setup by 30.4 ps at SS
    * - Top
      - clock tree (own check)
-     - registers spread 95.9 ps (target 80 ps) and reach 542.8 ps (target 350 ps) at SS (design review, row C1)
-     - no change yet
-   * - Partition
-     - size limit (own row)
-     - the locked limit of 46,000 cells is twice the specification's 23,000
-     - no change yet
-   * - Top
-     - size
-     - own logic of 23,231 cells against an estimate of 14,000 (ceiling 28,000)
-     - no change yet
-   * - Top
-     - mutants
-     - at ``--seed 2`` one mutant survives, a stuck claimed-way bit in partition 0 that changes no port
-     - no change yet
-   * - Partition
-     - routed ECO
-     - ``make eco-route-shard`` converges but is not taken by the final stage
-     - no change yet
-   * - Top
-     - abstract
-     - the flow writes LEF and timing views for the partition only, and no abstract of ``springbok_denc`` exists
-     - no change yet
+     - ``u_shard2`` and ``u_shard6`` stand 50.4 and 50.3 ps after the top's register mean at SS (limit 50 ps), because the trunk was balanced to an older partition insertion delay. The clock script has been corrected, and the correction has not yet run. The other partitions (28.5 to 43.6 ps), the skew of 41.6 ps, the insertion of at most 476.1 ps and both designed groups pass
+     - Balance passed in route-top-4, where a skew of 84.4 ps failed. In rebuild-1 the partitions stood 4.4 to 22.4 ps off
 
-A newer build is in progress. Its figures are not given here, and every figure in this document is that of rebuild-1 until the new build is recorded.
+A release needs ``make signoff`` from a clean checkout at both levels. rebuild-2 stopped make before the top was built, so the top of commit cfa0d2d has not yet been built that way. route-top-5 ran 6 threads up to global route and 12 from the routed ECO on, while the Makefile pins the top at 14. A layout run repeats exactly only at the same thread count, so the layout figures of the clean build can differ from those given here. The chip reads the block through the hand-off views of ``make views`` (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and the SDC of each mode), which should be written from the databases of that build. No views of route-top-5 were read for these notes.
 
 Sources and checks
 ------------------
 
-The following were read: the README, the implementation plan, the interface specification, the design review, the constraints of both levels, the floorplan, grid, clock and chain scripts of both levels, flow/lib/pins.tcl, flow/lib/floorplan.tcl, flow/lib/pdn.tcl, scripts/kit_setup.sh, the Makefile, the sign-off configuration and limits of both levels, signoff/pending, runs/rebuild-1.rst and runs/runs.rst.
+The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/rebuild-2.rst, runs/route-5.rst, runs/route-top-4.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
 
-The outline, rows, pin positions and layers, M9 supply shapes, partition placement and the absence of blockages were measured on the final databases of rebuild-1 with OpenROAD. Clock insertion delays come from ``make check-clock-tree``, power and IR drop from the sign-off command, and chain lengths from the chain stitching log, all of rebuild-1.
+The figures come from the following runs and targets:
 
-The following were not checked. The orientations and the origin grid were derived from the measured pin and strap positions and the kit's track script, and have not been tried in a chip floorplan. Neither way of joining the M9 pins has been tried, and routing over the block was not examined. The grid of commit 5c93bd7 has not been built into a routed database.
+- ``make integration-figures`` on the final databases of route-top-5 and rebuild-2 gave the outline, grid, routing layers, pins, lane windows, spine, origin grid, mirror offset, supply shapes and straps, row clearances, register counts and scan chain lengths. The top's chains were traced into route-5's partition database, which the top was built on.
+- ``make check-clock-tree`` at SS and FF on route-top-5 gave the insertion delays, the designed groups and the partitions' balance, and on rebuild-2 the partition's own tree.
+- The second sign-off run on route-top-5 and the sign-off run of rebuild-2 gave power, IR drop, the mean clock arrivals, the port figures, slack and the verdicts. The first run on route-top-5 knew of no partition run and counted the partitions' power as nothing (20.9 mW in all).
+- ``make check-flat-timing``, ``make check-scan-top`` and ``make check-withdrawn`` on route-top-5, and the partition's own checks of rebuild-2, gave the flat timing, scan shift and withdrawn-macro results.
+
+The following were not checked. The orientations and the origin grid were derived from the measured pin and strap positions and the kit's tracks, and have not been tried in a chip floorplan. Neither way of joining the M9 pins has been tried, and routing over the block was not examined. The sections on resets, port budgets and kit set-up were not measured again, and follow the constraints and scripts that they name. The path of the top's flat setup miss was not read.

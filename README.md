@@ -34,7 +34,7 @@ Open (every miss is a row in signoff/pending):
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees).
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
-- The hand-off views, the latency report and the integration notes have not been rebuilt on this landing's databases; they come from rebuild-1. `make integration-figures` reads the notes' layout figures from the final databases.
+- The hand-off views and the latency report have not been rebuilt on this landing's databases; they come from rebuild-1. The integration notes give rebuild-2's and route-top-5's figures, the layout figures by `make integration-figures` on their final databases.
 
 RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
