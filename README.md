@@ -12,7 +12,7 @@ The design is **not signed off**: no clean `make signoff` has yet ended with bot
 - **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d, built by make in a working build (not a clean checkout) from synthesis to GDS on route-5's partition views, 6 threads to detailed routing and 12 from the routed ECO on. The sign-off command in full with `--record` ends **SIGNOFF PASS springbok_denc** (29 items), after a first run whose only miss was the partition GDS swap of the working build. Own checks: every one passes except the top's flat timing (setup -17.7 ps at SS in func on 2 endpoints) and the top's clock check (partitions 2 and 6 at 50.4 and 50.3 ps from the top's register mean, limit 50).
 - **rebuild-1** (runs/rebuild-1.rst): the last complete `make signoff` from a clean checkout, commit 56fb0d6.
 
-The flat-timing miss is the reply head crossing between partitions, which the partitions' views read 64 ps more optimistically than flat timing (input slew and on-chip variation inside the view, runs/route-top-5.rst); its fix is not chosen. The clock miss has a fix (5deaa2c) that has not run. The next step is a top run with both, then a clean `make signoff`, which now takes about 5.5 hours with the top at 14 threads. `make test` passed on a clean clone of commit 7cb8559 with an empty HOME (6 of 6, 12 minutes).
+The flat-timing miss is the reply head crossing between partitions, which the partitions' views read 64 ps more optimistically than flat timing (input slew and on-chip variation inside the view, runs/route-top-5.rst); its fix is not chosen. The clock miss has a fix (5deaa2c) that has not run. The next step is a top run with both, then a clean `make signoff`, estimated at about 5.5 hours with the top at 14 threads. `make test` passed on a clean clone of commit a25e8bb with an empty HOME (6 of 6, 8 minutes); the commit after it changes the README only.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -79,7 +79,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. |
-| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 THREADS=12 SIGNOFF_JOBS=6 signoff` it took 4 h 40 min (runs/rebuild-1.rst). |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 THREADS=12 SIGNOFF_JOBS=6 signoff` it took 4 h 40 min before the routed ECO stages (runs/rebuild-1.rst). With them the partition alone took 1 h 41 min to its GDS (runs/rebuild-2.rst), and the whole is estimated at about 5.5 hours. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
