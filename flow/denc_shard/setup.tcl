@@ -17,3 +17,9 @@ set place_density 0.62
 # detailed routing took 25 ps from global route's slack in route-3, so setup
 # is repaired to 15 ps at the clock tree and global route
 set setup_margin 15
+
+# The views are written at a sharp input edge, and each data input of theirs
+# takes at most this slew, which the top's repairs and sign-off then hold it
+# to (flow/lib/abstract.tcl). The kit's cells allow 320 ps, and in route-top-5
+# the top delivered up to 408 ps to partition inputs, where no limit stood.
+set input_slew_limit_ps 80

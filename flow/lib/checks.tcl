@@ -22,6 +22,16 @@ proc read_sdc_strict {file} {
   }
 }
 
+# the constraints as signed off, then the level's flow-only margins (the
+# proc flow_margins of its setup.tcl, where there is one), for the stages
+# that place and repair; the final stage and the views read the SDC alone
+proc read_flow_sdc {file} {
+  read_sdc_strict $file
+  if {[llength [info procs ::flow_margins]] > 0} {
+    ::flow_margins
+  }
+}
+
 proc check_constrained {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

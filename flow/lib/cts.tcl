@@ -1,6 +1,6 @@
 source flow/lib/corners.tcl
 
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
@@ -181,7 +181,7 @@ global_connect
 
 # the SDC turns to propagated clocks once the tree is built
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 estimate_parasitics -placement
 delay_clock_pins $clock_pin_delays
 report_tree tree

@@ -1,7 +1,7 @@
 source flow/lib/load.tcl
 
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_wire_rc -clock -layer M5

@@ -11,7 +11,7 @@ set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
   [get_lib_cells DFFHQx4*] [get_lib_cells ICG*]]
 
 set ::clock_tree_built 1
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 
 # extraction reorders every wire and drops the router's patches, so each
 # wire is kept meanwhile as its net's global wire and put back after; the

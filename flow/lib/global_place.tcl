@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 check_constrained

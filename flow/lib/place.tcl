@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
@@ -13,7 +13,7 @@ repair_tie_fanout -separation 1 $tie_high_cell/H
 # test_mode are buffered too, with their case analysis lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 
@@ -21,7 +21,7 @@ repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
 # shift, so their nets are repaired once more with the case analysis lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10 -max_utilization 75
-read_sdc_strict $::env(SDC)
+read_flow_sdc $::env(SDC)
 global_connect
 
 # setup at the slow corner
