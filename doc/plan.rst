@@ -303,6 +303,12 @@ The budgets were checked against what the routed top presents, at SS in the func
 
 - The latest partition input is ``srsp_head_lane`` of the partition at the far end of the spine. Its head register drives the pin 140 ps after its registers' clock, and seven repeaters carry it about 350 um along the spine in 382 ps, so it reaches the receiving partition 534 ps after that partition's registers' clock. At the clock tree of the next top (placement parasitics, the same partition views) it arrived at 563 ps. Inside, the receiving partition needs about 385 ps from the pin (input buffer, arbiter copy, pop and the reply queue's next state, with setup and the 30 ps uncertainty), so the cycle holds the crossing with little to spare on either side. The heads' budget is therefore set at 560 ps, which the top must meet by its repeaters on the spine and which leaves the partition 385 ps. Every other input comes from a top register nearer its partition and keeps 600 ps.
 - The reply outputs (``srsp_*``) leave the partition 140 ps after its registers' clock, within the 250 ps that the output budget leaves inside. The top's path from the pin to the reply crossbar's stage 2 register then has 740 ps (the budget's 750 ps less the top's own register lead), for about 120 ps of wire and the destination arbiter and winner select. In rebuild-1 that path took 764 ps, because each lane's slice of the crossbar held a full copy of the arbiter for all eight lanes. One arbiter now serves every lane and hands each lane its winners directly.
+
+The top times the partitions through their timing views (``make abstract-shard``, one corner a session), and two things that the views leave out decide whether the budgets above hold in flat timing. OpenSTA's ``write_timing_model`` writes each input's setup arc at a sharp input edge and without the 5% derates: views written with and without the derates are identical. In route-top-5 the top delivered up to 408 ps of slew to partition inputs (530 of the 1,640 took more than 80 ps), and the reply heads of partition 4 missed flat timing by 17.7 ps at SS where the views gave them 46.1 ps (runs/route-top-5.rst). Both levels therefore share two rules:
+
+- Each data input of the partition's views carries a slew limit of 80 ps (``input_slew_limit_ps``, written into the views by flow/lib/abstract.tcl), so that the top's repairs and the sign-off command hold the slew that the top delivers there. On rebuild-2's partition at SS, writing the views at 80 ps of input slew rather than a sharp edge lengthens a setup arc by 11.0 to 26.0 ps.
+- The top's place and repair stages check the partitions' inputs with a setup uncertainty of 80 ps at the partitions' clock pins, the SDC's 30 ps plus 50 ps (``flow_margins`` in flow/springbok_denc/setup.tcl). The 50 ps are the 26.0 ps above and 24 ps for the derates inside the partition: the largest loss of an input's slack to the derates in rebuild-2's partition at SS is 33.1 ps (``srsp_head_lane[8]``), of which 9.2 ps move the clock reference of the budget and are timed by the top. The final stage and the sign-off command read the SDC alone, and flat timing (``make check-flat-timing``) judges the result.
+
 Floorplan
 ---------
 
