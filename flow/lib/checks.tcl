@@ -32,6 +32,19 @@ proc read_flow_sdc {file} {
   }
 }
 
+# fill every gap in the rows, without decap, whose metal can touch wires;
+# the placer needs a filler of each threshold voltage, for the implant
+proc fill_rows {} {
+  set fillers {}
+  foreach flavour $::vt_flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  check_supply {VDD VSS}
+}
+
 proc check_constrained {} {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

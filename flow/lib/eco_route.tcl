@@ -164,177 +164,232 @@ proc size_up_slew_drivers {limit_ps margin} {
   return [lsort -unique $resized]
 }
 
+# A round repairs on the extracted wires, places the new and resized cells,
+# routes every signal net again and extracts. The repairs see a new net only
+# by its placement estimate, so a round can leave misses on the rerouted
+# wires: in rebuild-3 the top's first round ended at -22.6 ps with the
+# flow's margins (-3.8 ps by the SDC alone, a key input behind a new slew
+# buffer), with two partition inputs over their 80 ps slew limit. Another round then repairs on the extracted wires, up to
+# eco_rounds; a level that is clean after a round stops there.
+if {![info exists eco_rounds]} {
+  set eco_rounds 2
+}
+proc eco_clean {figures} {
+  foreach {key value} $figures {
+    if {([string match wns_* $key] || [string match hold_* $key]) && $value < 0} {
+      return 0
+    }
+    if {[string match *_violations $key] && $value > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 annotate
 set routed [figures routed]
-set cells_before [cells]
-set connections_before [connections]
-set wires_before [wires]
-
-# slew and load with a margin for the new wires, setup by sizing before
-# buffering, then hold and the level's own steps
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
-repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
-  -skip_gate_cloning -skip_buffer_removal -max_utilization 75
-set eco_routed 1
-source flow/$block/eco.tcl
-# on route-top-3's ECO, repair_design left a reply crossbar inverter that
-# drives 160 um to a partition pin 9.7 ps over the slew limit, untouched;
-# the setup and hold repairs after it keep no margin of their own
-size_up_slew_drivers 320 10
-global_connect
-
-# only new and resized cells move
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set cells_after [cells]
-set inserted {}
-set resized {}
-set changed {}
-dict for {name cell} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    lappend inserted $name
-    dict set changed $name 1
-  } elseif {$cell ne [dict get $cells_before $name]} {
-    if {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
-      lappend resized $name
-    }
-    dict set changed $name 1
-  }
-}
-set removed [lmap name [dict keys $cells_before] {
-  if {[dict exists $cells_after $name]} continue
-  set name
-}]
-
-# only the nets whose pins changed or moved lose their wires
-set rerouted {}
-dict for {name pins} [connections] {
-  set dirty [expr {![dict exists $connections_before $name] ||
-                   $pins ne [dict get $connections_before $name]}]
-  foreach pin $pins {
-    if {[dict exists $changed [file dirname $pin]]} {
-      set dirty 1
-    }
-  }
-  if {$dirty} {
-    dict set rerouted $name pins
-  }
-}
-foreach name [dict keys $rerouted] {
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $inserted] cells inserted, [llength $resized] resized,\
-  [llength $removed] removed, [dict size $rerouted] nets to reroute"
-
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Routed incrementally, route-4's partition kept 133 markers around the
-# clock nets and the resized cells' nets through the router's full schedule,
-# on wires read back from the database. So every signal wire goes and the
-# router routes the whole block again from its guides, as the route stage
-# does: those of the untouched nets are the global route's, those of the
-# changed nets are new.
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/eco_antennas.rpt
-
-set violations [detailed_route_num_drvs]
-if {$violations < 0} {
-  flow_fail "no violation count from the router"
-}
-
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
-      [$net getITermCount] + [$net getBTermCount] > 1} {
-    incr unrouted
-  }
-}
-puts "eco: violations $violations, unrouted nets $unrouted"
-
-# every other wire is the router's anew, and is counted as such
-set wires_after [wires]
-set moved 0
-dict for {name wire} $wires_after {
-  if {![dict exists $rerouted $name] && (![dict exists $wires_before $name] ||
-      $wire ne [dict get $wires_before $name])} {
-    incr moved
-  }
-}
-
-# fill as the final stage does
-set fillers {}
-foreach flavour $vt_flavours {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply {VDD VSS}
-check_constrained
-
-annotate
-set eco [figures eco]
-
 set record [open $report_dir/eco_changes.txt w]
-puts $record [format "%-20s %10s %10s" figure routed eco]
+set columns [list routed]
+set values [dict create]
 foreach {key value} $routed {
-  puts $record [format "%-20s %10s %10s" $key $value [dict get $eco $key]]
+  dict set values $key [list $value]
 }
-puts $record [format "%-20s %10s %10s" router_violations - $violations]
-puts $record [format "%-20s %10s %10s" unrouted_nets - $unrouted]
+dict set values router_violations [list -]
+dict set values unrouted_nets [list -]
+set round 0
+while {1} {
+  incr round
+  # a later round starts from a filled block, whose fillers go first
+  remove_fillers
+  set cells_before [cells]
+  set connections_before [connections]
+  set wires_before [wires]
 
-puts $record "\ninserted cells [llength $inserted]"
-foreach name [lsort $inserted] {
-  set inst [[ord::get_db_block] findInst $name]
-  set net -
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [[$iterm getNet] getName]
+  # slew and load with a margin for the new wires, setup by sizing before
+  # buffering, then hold and the level's own steps
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+  repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
+    -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+  set eco_routed 1
+  source flow/$block/eco.tcl
+  # on route-top-3's ECO, repair_design left a reply crossbar inverter that
+  # drives 160 um to a partition pin 9.7 ps over the slew limit, untouched;
+  # the setup and hold repairs after it keep no margin of their own
+  size_up_slew_drivers 320 10
+  global_connect
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts $record "$name [[$inst getMaster] getName] $net"
-}
-puts $record "\nresized cells [llength $resized]"
-foreach name [lsort $resized] {
-  puts $record "$name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
-}
-puts $record "\nremoved cells [llength $removed]"
-foreach name [lsort $removed] {
-  puts $record "$name [lindex [dict get $cells_before $name] 0]"
-}
-puts $record "\nrerouted nets: all [dict size $wires_after] signal nets from their guides,\
-  $moved of them with wiring unlike the routed database's; nets whose pins changed or moved\
-  [dict size $rerouted]:"
-foreach name [lsort [dict keys $rerouted]] {
-  puts $record $name
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set cells_after [cells]
+  set inserted {}
+  set resized {}
+  set changed {}
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend inserted $name
+      dict set changed $name 1
+    } elseif {$cell ne [dict get $cells_before $name]} {
+      if {[lindex $cell 0] ne [lindex [dict get $cells_before $name] 0]} {
+        lappend resized $name
+      }
+      dict set changed $name 1
+    }
+  }
+  set removed [lmap name [dict keys $cells_before] {
+    if {[dict exists $cells_after $name]} continue
+    set name
+  }]
+
+  # only the nets whose pins changed or moved lose their wires
+  set rerouted {}
+  dict for {name pins} [connections] {
+    set dirty [expr {![dict exists $connections_before $name] ||
+                     $pins ne [dict get $connections_before $name]}]
+    foreach pin $pins {
+      if {[dict exists $changed [file dirname $pin]]} {
+        set dirty 1
+      }
+    }
+    if {$dirty} {
+      dict set rerouted $name pins
+    }
+  }
+  foreach name [dict keys $rerouted] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $inserted] cells inserted, [llength $resized] resized,\
+    [llength $removed] removed, [dict size $rerouted] nets to reroute"
+
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # Routed incrementally, route-4's partition kept 133 markers around the
+  # clock nets and the resized cells' nets through the router's full schedule,
+  # on wires read back from the database. So every signal wire goes and the
+  # router routes the whole block again from its guides, as the route stage
+  # does: those of the untouched nets are the global route's, those of the
+  # changed nets are new.
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $report_dir/eco_antennas.rpt
+
+  set violations [detailed_route_num_drvs]
+  if {$violations < 0} {
+    flow_fail "no violation count from the router"
+  }
+
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: violations $violations, unrouted nets $unrouted"
+
+  # every other wire is the router's anew, and is counted as such
+  set wires_after [wires]
+  set moved 0
+  dict for {name wire} $wires_after {
+    if {![dict exists $rerouted $name] && (![dict exists $wires_before $name] ||
+        $wire ne [dict get $wires_before $name])} {
+      incr moved
+    }
+  }
+
+  # fill as the final stage does
+  fill_rows
+  check_constrained
+
+  annotate
+  set eco [figures eco]
+  lappend columns "round $round"
+  foreach {key value} $eco {
+    dict lappend values $key $value
+  }
+  dict lappend values router_violations $violations
+  dict lappend values unrouted_nets $unrouted
+
+  puts $record "round $round"
+  puts $record "\ninserted cells [llength $inserted]"
+  foreach name [lsort $inserted] {
+    set inst [[ord::get_db_block] findInst $name]
+    set net -
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [[$iterm getNet] getName]
+      }
+    }
+    puts $record "$name [[$inst getMaster] getName] $net"
+  }
+  puts $record "\nresized cells [llength $resized]"
+  foreach name [lsort $resized] {
+    puts $record "$name [lindex [dict get $cells_before $name] 0] -> [lindex [dict get $cells_after $name] 0]"
+  }
+  puts $record "\nremoved cells [llength $removed]"
+  foreach name [lsort $removed] {
+    puts $record "$name [lindex [dict get $cells_before $name] 0]"
+  }
+  puts $record "\nrerouted nets: all [dict size $wires_after] signal nets from their guides,\
+    $moved of them with wiring unlike the database's before the round; nets whose pins changed or moved\
+    [dict size $rerouted]:"
+  foreach name [lsort [dict keys $rerouted]] {
+    puts $record $name
+  }
+  puts $record ""
+
+  if {$violations > 0 || $unrouted > 0} {
+    break
+  }
+  if {[eco_clean $eco] || $round >= $eco_rounds} {
+    break
+  }
+  puts "eco: round $round left misses, another round"
 }
 close $record
 
+# the figures of every round ahead of the changes of each
+set changes [read [set file [open $report_dir/eco_changes.txt]]]
+close $file
+set file [open $report_dir/eco_changes.txt w]
+puts -nonewline $file [format "%-20s" figure]
+foreach column $columns {
+  puts -nonewline $file [format " %10s" $column]
+}
+puts $file ""
+dict for {key row} $values {
+  puts -nonewline $file [format "%-20s" $key]
+  foreach value $row {
+    puts -nonewline $file [format " %10s" $value]
+  }
+  puts $file ""
+}
+puts $file "\n$changes"
+close $file
+
 if {$violations > 0 || $unrouted > 0} {
-  flow_fail "$violations router violations and $unrouted unrouted nets after the eco"
+  flow_fail "$violations router violations and $unrouted unrouted nets after eco round $round"
 }
 
 write_db $out_dir/10_eco.odb

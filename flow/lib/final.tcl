@@ -1,15 +1,6 @@
 source flow/lib/corners.tcl
 
-# fill every gap in the rows, without decap, whose metal can touch wires
-# the placer needs a filler of each threshold voltage, for the implant
-set fillers {}
-foreach flavour $vt_flavours {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply {VDD VSS}
+fill_rows
 
 # the database and DEF are written before extraction, which drops the
 # router's patches
