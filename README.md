@@ -2,17 +2,17 @@
 
 Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out analytics accelerator. Each lane takes one 64-bit column value per cycle and returns, in arrival order, a 13-bit dictionary code with first-occurrence and overflow flags. One hardened shard partition, `denc_shard`, is placed eight times under the top level `springbok_denc`, which holds the request and reply crossbars and an APB register file. The block is implemented on ASAP7 at 1.0 GHz with 32 `fakeram_256x64` macros, four in each partition, one way each.
 
-![springbok_denc routed, with its eight partitions (route-top-5)](runs/springbok_denc_final.png)
+![springbok_denc routed, with its eight partitions (rebuild-3, flow/lib/image.tcl)](runs/springbok_denc_final.png)
 
 ## Status
 
-The design is **not signed off**: no clean `make signoff` has yet ended with both levels passing and every own check met. Both levels pass the sign-off command, the top only in a working build, and two own checks of the top miss. The figures below come from these builds:
+The design is **not signed off**. The last clean `make signoff` (rebuild-3) ended with the partition passing and the top missing by one endpoint and two pins, all three left by the routed ECO. The figures below come from these builds:
 
-- **rebuild-2** (runs/rebuild-2.rst): `make signoff` from a clean clone of commit cfa0d2d, stopped once the partition had reached its GDS (the top would not have finished within the session), then `make signoff-shard` and the partition's own checks in the same clone. **SIGNOFF PASS denc_shard** (28 items, `--record`), and every own check of the partition passes. Every figure equals route-5's (runs/route-5.rst), which was built at the same thread count in a working build.
-- **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d, built by make in a working build (not a clean checkout) from synthesis to GDS on route-5's partition views, 6 threads to detailed routing and 12 from the routed ECO on. The sign-off command in full with `--record` ends **SIGNOFF PASS springbok_denc** (29 items), after a first run whose only miss was the partition GDS swap of the working build. Own checks: every one passes except the top's flat timing (setup -17.7 ps at SS in func on 2 endpoints) and the top's clock check (partitions 2 and 6 at 50.4 and 50.3 ps from the top's register mean, limit 50).
-- **rebuild-1** (runs/rebuild-1.rst): the last complete `make signoff` from a clean checkout, commit 56fb0d6.
+- **rebuild-3** (runs/rebuild-3.rst): `make -j3 SIGNOFF_JOBS=6 signoff` from a clean clone of commit 41e4988. **SIGNOFF PASS denc_shard** (28 items), identical to rebuild-2, and every own check of the partition passes. The top fails two groups of the sign-off command, setup (-3.8 ps at SS in func, one endpoint) and slew (two partition inputs over the views' 80 ps limit), and passes 24; its deck was still running when this landed, so the verdict line was not written; its own checks pass except flat timing (-2.6 ps on the same path). The top's clock check passes (partitions within 1.7 ps of the top's register mean), and flat timing across every partition boundary passes with +32.7 ps.
+- **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d in a working build, **SIGNOFF PASS springbok_denc** (29 items), with flat timing across the partitions at -17.7 ps. Its figures stand below where rebuild-3 has none to replace them.
+- **rebuild-2** (runs/rebuild-2.rst): the partition of commit cfa0d2d from a clean clone, which rebuild-3 repeated exactly.
 
-The flat-timing miss is the reply head crossing between partitions, which the partitions' views read 64 ps more optimistically than flat timing (input slew and on-chip variation inside the view, runs/route-top-5.rst); its fix is not chosen. The clock miss has a fix (5deaa2c) that has not run. The next step is a top run with both, then a clean `make signoff`, estimated at about 5.5 hours with the top at 14 threads. `make test` passed on a clean clone of commit a25e8bb with an empty HOME (6 of 6, 8 minutes); the commit after it changes the README only.
+The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 come from the routed ECO, whose repairs see a new net only by its placement estimate: on the rerouted wires a new BUFx2 slew buffer on `key_valid[7]` cost 20 ps, and two buffered nets stayed over their limit. The ECO now runs a second round on the extracted wires when the first leaves a miss (commit cf95cc7). A manual second round on rebuild-3's ECO database repaired to +14.9 ps with the flow's margins on its estimates, but its reroute had not finished at landing, so whether it clears the misses is not known. The next step is a clean `make signoff` with it. `make test` passed on a clean clone of commit cf95cc7 with an empty HOME (6 of 6, 12.5 minutes beside the sign-off runs); the commit after it changes the README and runs/ only.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -24,17 +24,18 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 - The top's egress registers stand at their code pins, each top chain ends on a top register near its `scan_out` pin (and the buffers that fed the port from the partition are removed), far pclk registers get a leaf buffer of their own, and only the early `key_ready` leaves are delayed, by one buffer (implementation plan, sections Clocks and modes, Clock trees and Floorplan).
 - The routed ECO routes every signal net again from its guides after its repairs, sizes up the drivers of nets within 10% of the slew limit, and at the top repairs setup to 12 ps. The final stage takes its database.
 - The top's clock script moves registers that the tree builder leaves more than 25 ps from the mean arrival onto the nearest ungated leaf at the mean (implementation plan, section Clock trees).
+- Each data input of the partition's timing views carries an 80 ps slew limit, which the top's repairs and the sign-off command hold; in route-top-5 the top had delivered up to 408 ps there, unchecked. The top's place and repair stages time the partitions' inputs with 80 ps of setup uncertainty at their clock pins, for the sharp input edge and missing derates of the views (implementation plan, section Port budgets). The final stage and the sign-off command read the SDC alone.
+- The routed ECO repairs in a second round on the extracted wires when its first round leaves a setup, hold, slew or load miss.
 - The partition's invariants (simulation only) arm at the fifth low reset cycle in a row, since from a random start the reset pipeline can pass a short low run ahead of the real reset.
 - The bench catches three more mutants (a full request queue held without a pop, the arbiter copies' pointers, the drain stall of a miss after a new key).
 - The partition's views and the hand-off models read the SPEF after the SDC, so that the SDC's port loads stay out of their arcs, and the views check compares them without derates at the pin's own capacitance plus the load.
 
 Open (every miss is a row in signoff/pending):
-- Flat timing of the top (own check): setup misses by 17.7 and 15.1 ps at SS in func, partition 4's reply head across the spine into the reply arbiter copies of partitions 3 and 7 (route-top-5). Through the partitions' views the same path has +46.1 ps. The views' scalar setup arcs take the input buffer at a sharp edge while the top delivers 234 ps of slew, and they carry no derate inside the partition. SS shift and FF in both modes pass.
-- The top's clock check (own check): partitions 2 and 6 stand 50.4 and 50.3 ps after the top's register mean (limit 50), because the trunk was balanced to rebuild-1's partition insertion of 219 ps. The script leads by route-5's 235 ps since 5deaa2c, not yet run. Skew outside the designed groups is 41.6 ps (84.4 in route-top-4), and both groups pass.
+- The top's setup (-3.8 ps at SS in func, one endpoint) and slew (partition 1's `key_data[32]` and `key_data[43]` at 101.0 and 92.1 ps against 80) in rebuild-3, and flat timing on the same path (-2.6 ps), all left by the routed ECO's first round. The second round that now follows such a miss has not run in a clean build.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees).
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
-- The hand-off views and the latency report have not been rebuilt on this landing's databases; they come from rebuild-1. The integration notes give rebuild-2's and route-top-5's figures, the layout figures by `make integration-figures` on their final databases.
+- The hand-off views and the latency report in doc/ come from rebuild-1 and have not been rebuilt in a clean build since. `make views`, `make check-views`, `make check-views-cases` and `make latency` ran on route-top-5's databases in a working build this session (every view check passed, every latency run ended BENCH PASS with the same edges on the RTL and the gate-level netlists); their output was not committed. The integration notes give rebuild-2's and route-top-5's figures, the layout figures by `make integration-figures` on their final databases.
 
 RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
@@ -42,11 +43,11 @@ Figures come from the run that the table names. Figures through a macro path res
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | rebuild-2 (clean clone, sign-off command, SIGNOFF PASS): WNS +4.8 ps at SS; -2.4 ps before the routed ECO | runs/rebuild-2.rst |
+| Core clock, partition, routed | 1.0 GHz at SS, 5% OCV | rebuild-3 and rebuild-2 (clean clones, sign-off command, SIGNOFF PASS): WNS +4.8 ps at SS; -2.4 ps before the routed ECO | runs/rebuild-3.rst, runs/rebuild-2.rst |
 | Hold, partition, routed | slack not negative at SS and FF | rebuild-2 (sign-off command): +16.8 ps SS, +7.0 ps FF | runs/rebuild-2.rst |
-| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | route-top-5 (working build, sign-off command, SIGNOFF PASS, partitions by their views): WNS +19.5 ps at SS | runs/route-top-5.rst |
-| Hold, top, routed | slack not negative at SS and FF | route-top-5 (sign-off command, partitions by their views): +21.0 ps SS, +6.8 ps FF | runs/route-top-5.rst |
-| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | partition alone (rebuild-2): setup +4.8 ps, hold +16.8 ps SS and +7.0 ps FF, both modes; top with every partition (route-top-5): setup -17.7 ps at SS in func on 2 endpoints (open), SS shift and FF pass (hold +6.8 ps at FF) | `make check-flat-timing`, runs/route-top-5.rst |
+| Core clock, top, routed | 1.0 GHz at SS, 5% OCV | rebuild-3 (clean clone, sign-off command, partitions by their views): WNS -3.8 ps at SS, one endpoint (open); route-top-5 (working build): +19.5 ps | runs/rebuild-3.rst, runs/route-top-5.rst |
+| Hold, top, routed | slack not negative at SS and FF | rebuild-3 (final stage, partitions by their views): +35.9 ps SS, +15.8 ps FF | runs/rebuild-3.rst |
+| Flat timing across the hierarchy | setup and hold met at SS and FF, both modes | partition alone (rebuild-3): setup +4.8 ps, hold +16.8 ps SS and +7.0 ps FF, both modes; top with every partition (rebuild-3): setup -2.6 ps at SS in func on one top input path (open), every partition boundary +32.7 ps; SS shift and FF pass (hold +22.1 ps SS, +8.3 ps FF) | `make check-flat-timing`, runs/rebuild-3.rst |
 | Hit keys per cycle | at least 8 | 8.000 | bench `test=workload`, route-3 run |
 | Miss keys per cycle | at least 4 | 4.778 | bench `test=workload`, route-3 run |
 | Hit latency | at most 7 cycles | 7 on every lane | bench `test=latency`, doc/latency.rst |
@@ -54,17 +55,17 @@ Figures come from the run that the table names. Figures through a macro path res
 | Partition size | about 23,000 cells | 22,570 cells synthesized (`CACHE_DEPTH` 12), 26,696 placed and routed | runs/route-4.rst |
 | Top size | about 14,000 cells (planned size corrected to about 17,000, doc/plan.rst) | 16,933 cells synthesized | doc/plan.rst, section Top-level units |
 | Partition utilization | 53% at the floorplan | 52.9% at the floorplan, 57.4% routed | runs/route-4.rst |
-| SLVT share | at most 25% of cells | 2.1% partition; 0.1% top and 1.8% flat (route-top-5), final netlists | `make check-vt`, runs/route-top-5.rst |
+| SLVT share | at most 25% of cells | 2.1% partition; 0.2% top and 1.8% flat (rebuild-3), final netlists | `make check-vt`, runs/rebuild-3.rst |
 | Partition outline | rectangle at most 2:1, die-area goal 11,795 to 12,035 um2 | 97.1 by 123.1 um die, 11,954 um2 | runs/route-3.rst |
 | Top outline | about 1.4:1, channels at most 12 um, die-area goal 139,500 to 142,300 um2 | 439.3 by 321.6 um (1.37:1), widest channel 11.8 um, 141,280 um2 die area by the sign-off command, goal met (route-top-5) | runs/route-top-5.rst, `make integration-figures` |
 | Clock tree, partition | skew at most 80 ps, insertion at most 350 ps at SS | rebuild-2: every clock item of the sign-off command passes; own check skew 35.7 ps, insertion 220.6 to 256.3 ps at SS | runs/rebuild-2.rst |
-| Clock tree, top | skew at most 80 ps, insertion at most 570 ps (the top's own target), partitions within 50 ps | route-top-5: every clock item of the sign-off command passes (port skew 42.2 ps); own check skew 41.6 ps at SS outside the designed groups, insertion 434.5 to 476.1 ps, groups pass, partitions 2 and 6 at 50.4 and 50.3 ps (open, fix 5deaa2c not run) | runs/route-top-5.rst, `make check-clock-tree` |
+| Clock tree, top | skew at most 80 ps, insertion at most 570 ps (the top's own target), partitions within 50 ps | rebuild-3: own check skew 57.3 ps at SS outside the designed groups, insertion 447.5 to 504.8 ps, both groups pass, partitions -1.7 to +1.2 ps from the top's register mean; route-top-5: every clock item of the sign-off command passes (port skew 42.2 ps) | runs/rebuild-3.rst, runs/route-top-5.rst, `make check-clock-tree` |
 | Scan chains | every chain shifts | partition 2 chains (1,942 and 1,941 flops, rebuild-2); top 17 chains of 50 to 2,333 flops, 34,958 in all (route-top-5) | `make check-scan-shard`, `make check-scan-top` |
 | Four-state reset | no control output unknown after reset | 0 unknown samples | `make check-xstate` |
 | Static IR drop | 1% partition, 2% top, 3% in sum | partition 0.62% VDD and 0.63% VSS (rebuild-2); top 0.71% VDD and 1.02% VSS (route-top-5); sums 1.33% and 1.65% | runs/rebuild-2.rst, runs/route-top-5.rst |
 | DRC and LVS | no class beyond a stock block's | the deck and LVS pass at both levels (rebuild-2, route-top-5; at the top the deck reads 291 of 1,452 windows, drawn by its seed) | runs/rebuild-2.rst, runs/route-top-5.rst |
 | Coverage | 90% of lines and branches | 100% lines and branches in the partition (rebuild-2); 100% and 99.2% at the top (route-top-5) | runs/route-top-5.rst |
-| Withdrawn macro | no netlist contains `fakeram_256x128` | none in any netlist of rebuild-1, of rebuild-2's partition and of route-top-5's top | `make check-withdrawn` |
+| Withdrawn macro | no netlist contains `fakeram_256x128` | none in any netlist of rebuild-3 (both levels) | `make check-withdrawn`, runs/rebuild-3.rst |
 
 ## Using it
 
@@ -79,7 +80,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. |
-| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 THREADS=12 SIGNOFF_JOBS=6 signoff` it took 4 h 40 min before the routed ECO stages (runs/rebuild-1.rst). With them the partition alone took 1 h 41 min to its GDS (runs/rebuild-2.rst), and the whole is estimated at about 5.5 hours. |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 SIGNOFF_JOBS=6 signoff` (rebuild-3) the partition reached its GDS in 1 h 40 min and the top in 4 h 5 min, the own checks ended 5 h 5 min after the start, and the top's sign-off run, whose deck is the longest item, took more than 1 h 10 min (runs/rebuild-3.rst). A second routed ECO round, when the first leaves a miss, adds about half an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
