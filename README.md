@@ -12,7 +12,7 @@ The design is **not signed off**. The last clean `make signoff` (rebuild-3) ende
 - **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d in a working build, **SIGNOFF PASS springbok_denc** (29 items), with flat timing across the partitions at -17.7 ps. Its figures stand below where rebuild-3 has none to replace them.
 - **rebuild-2** (runs/rebuild-2.rst): the partition of commit cfa0d2d from a clean clone, which rebuild-3 repeated exactly.
 
-The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 come from the routed ECO, whose repairs see a new net only by its placement estimate: on the rerouted wires a new BUFx2 slew buffer on `key_valid[7]` cost 20 ps, and two buffered nets stayed over their limit. The ECO now runs a second round on the extracted wires when the first leaves a miss (commit cf95cc7). A manual second round on rebuild-3's ECO database repaired to +14.9 ps with the flow's margins on its estimates, but its reroute had not finished at landing, so whether it clears the misses is not known. The next step is a clean `make signoff` with it. `make test` passed on a clean clone of commit cf95cc7 with an empty HOME (6 of 6, 12.5 minutes beside the sign-off runs); the commit after it changes the README and runs/ only.
+The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 come from the routed ECO, whose repairs see a new net only by its placement estimate: on the rerouted wires a new BUFx2 slew buffer on `key_valid[7]` cost 20 ps, and two buffered nets stayed over their limit. The ECO now runs a second round on the extracted wires when the first leaves a miss (commit cf95cc7). A manual second round on rebuild-3's ECO database repaired to +14.9 ps with the flow's margins on its estimates, but its reroute had not finished at landing, so whether it clears the misses is not known. The next step is a clean `make signoff` with it. `make test` passed on a clean clone of commit cf95cc7 with an empty HOME (6 of 6, 12.5 minutes beside the sign-off runs); the commit after it changes the README, runs/ and signoff/pending (CI on it below).
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
