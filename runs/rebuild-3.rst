@@ -14,7 +14,7 @@ Top, global route               08:01    10 min
 Top, detailed route             08:10    50 min
 Top, routed ECO                 09:00    55 min
 Top, final stage and GDS        09:55    9 min
-Sign-off commands, own checks 10:04    over 1 h 10 min (the top's deck still ran at landing)
+Sign-off commands, own checks 10:04    1 h 22 min
 =============================== ======== ==========
 
 Partition
@@ -57,13 +57,15 @@ The two slew misses are partition 1's ``key_data[32]`` and ``key_data[43]``, at 
 Sign-off command
 ----------------
 
-``signoff run signoff/springbok_denc.toml --record -j 6``, at landing: every group has ended except the deck (drc), which was still running. Two groups fail, 24 pass:
+``signoff run signoff/springbok_denc.toml --record -j 6``::
+
+   SIGNOFF FAIL springbok_denc (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 - slack, 29 of 30 items: setup in func at SS, -3.8 ps (the path above). Hold +37.3 ps at SS and +15.7 ps at FF in func.
 - electrical, 11 of 13 items: the two partition inputs above, in func and in shift at SS.
-- pass: lock, size, design, structure, equiv, crossings, placement, bench (16 items), rtl, coverage, gatesim (24 items), lvs, parasitics, corners, grid, power, exceptions, clocks (16 items), constrained, sdc, macros, routing, ir, mutants.
+- pass: lock, size, design, structure, equiv, crossings, placement, bench (16 items), rtl, coverage, gatesim (24 items), lvs, parasitics, corners, grid, power, exceptions, clocks (16 items), constrained, sdc, macros, routing, ir, mutants, drc (4,924 s), levels, goals (6 items).
 
-The verdict line and the recorded figures had not been written when the session landed, so runs/signoff.csv keeps route-top-5's top figures.
+The run failed, so runs/signoff.csv keeps route-top-5's top figures; the figures that it wrote in the clone were not copied.
 
 Own checks
 ----------

@@ -8,11 +8,11 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The design is **not signed off**. The last clean `make signoff` (rebuild-3) ended with the partition passing and the top missing by one endpoint and two pins, all three left by the routed ECO. The figures below come from these builds:
 
-- **rebuild-3** (runs/rebuild-3.rst): `make -j3 SIGNOFF_JOBS=6 signoff` from a clean clone of commit 41e4988. **SIGNOFF PASS denc_shard** (28 items), identical to rebuild-2, and every own check of the partition passes. The top fails two groups of the sign-off command, setup (-3.8 ps at SS in func, one endpoint) and slew (two partition inputs over the views' 80 ps limit), and passes 24; its deck was still running when this landed, so the verdict line was not written; its own checks pass except flat timing (-2.6 ps on the same path). The top's clock check passes (partitions within 1.7 ps of the top's register mean), and flat timing across every partition boundary passes with +32.7 ps.
+- **rebuild-3** (runs/rebuild-3.rst): `make -j3 SIGNOFF_JOBS=6 signoff` from a clean clone of commit 41e4988. **SIGNOFF PASS denc_shard** (28 items), identical to rebuild-2, and every own check of the partition passes. The top ends **SIGNOFF FAIL springbok_denc** (27 passed; failed: slack, electrical): setup -3.8 ps at SS in func on one endpoint, and two partition inputs over the views' 80 ps slew limit; the deck, IR drop, power, levels and die-area goals pass; its own checks pass except flat timing (-2.6 ps on the same path). The top's clock check passes (partitions within 1.7 ps of the top's register mean), and flat timing across every partition boundary passes with +32.7 ps.
 - **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d in a working build, **SIGNOFF PASS springbok_denc** (29 items), with flat timing across the partitions at -17.7 ps. Its figures stand below where rebuild-3 has none to replace them.
 - **rebuild-2** (runs/rebuild-2.rst): the partition of commit cfa0d2d from a clean clone, which rebuild-3 repeated exactly.
 
-The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 come from the routed ECO, whose repairs see a new net only by its placement estimate: on the rerouted wires a new BUFx2 slew buffer on `key_valid[7]` cost 20 ps, and two buffered nets stayed over their limit. The ECO now runs a second round on the extracted wires when the first leaves a miss (commit cf95cc7). A manual second round on rebuild-3's ECO database repaired to +14.9 ps with the flow's margins on its estimates, but its reroute had not finished at landing, so whether it clears the misses is not known. The next step is a clean `make signoff` with it. `make test` passed on a clean clone of commit cf95cc7 with an empty HOME (6 of 6, 12.5 minutes beside the sign-off runs); the commit after it changes the README, runs/ and signoff/pending (CI on it below).
+The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 come from the routed ECO, whose repairs see a new net only by its placement estimate: on the rerouted wires a new BUFx2 slew buffer on `key_valid[7]` cost 20 ps, and two buffered nets stayed over their limit. The ECO now runs a second round on the extracted wires when the first leaves a miss (commit cf95cc7). A manual second round on rebuild-3's ECO database repaired to +14.9 ps with the flow's margins on its estimates, but its reroute had not finished at landing, so whether it clears the misses is not known. The next step is a clean `make signoff` with it. `make test` passed on a clean clone of commit cf95cc7 with an empty HOME (6 of 6, 12.5 minutes beside the sign-off runs); it passed again on a5d7e51 (13 minutes), after which the README and runs/ change only.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -80,7 +80,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. |
-| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 SIGNOFF_JOBS=6 signoff` (rebuild-3) the partition reached its GDS in 1 h 40 min and the top in 4 h 5 min, the own checks ended 5 h 5 min after the start, and the top's sign-off run, whose deck is the longest item, took more than 1 h 10 min (runs/rebuild-3.rst). A second routed ECO round, when the first leaves a miss, adds about half an hour at the top. |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 SIGNOFF_JOBS=6 signoff` (rebuild-3) the partition reached its GDS in 1 h 40 min and the top in 4 h 5 min, the own checks ended 5 h 5 min after the start, and the top's sign-off run, whose deck is the longest item, ended after 1 h 22 min, 6 h 32 min from the start (runs/rebuild-3.rst). A second routed ECO round, when the first leaves a miss, adds about half an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
