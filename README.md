@@ -80,7 +80,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. |
-| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 SIGNOFF_JOBS=6 signoff` (rebuild-3) the partition reached its GDS in 1 h 40 min and the top in 4 h 5 min, the own checks ended 5 h 5 min after the start, and the top's sign-off run, whose deck is the longest item, ended after 1 h 22 min, 6 h 32 min from the start (runs/rebuild-3.rst). A second routed ECO round, when the first leaves a miss, adds about half an hour at the top. |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 SIGNOFF_JOBS=6 signoff` (rebuild-3) the partition reached its GDS in 1 h 40 min and the top in 4 h 5 min, the own checks ended 5 h 5 min after the start, and the top's sign-off run, whose deck is the longest item, ended after 1 h 22 min, 5 h 27 min from the start (runs/rebuild-3.rst). A second routed ECO round, when the first leaves a miss, adds about half an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
