@@ -23,3 +23,9 @@ set setup_margin 15
 # to (flow/lib/abstract.tcl). The kit's cells allow 320 ps, and in route-top-5
 # the top delivered up to 408 ps to partition inputs, where no limit stood.
 set input_slew_limit_ps 80
+
+# The partition's routed ECO repairs as it did in rebuild-2 and rebuild-3,
+# with the nets that it creates unestimated, since that record ends clean at
+# every corner after one round (setup +4.8 ps, hold +19.6 and +8.3 ps) and
+# the level signs off; the top estimates them (flow/lib/eco_route.tcl)
+set eco_estimate_new_nets 0

@@ -174,6 +174,9 @@ proc size_up_slew_drivers {limit_ps margin} {
 if {![info exists eco_rounds]} {
   set eco_rounds 2
 }
+if {![info exists eco_estimate_new_nets]} {
+  set eco_estimate_new_nets 1
+}
 proc eco_clean {figures} {
   foreach {key value} $figures {
     if {([string match wns_* $key] || [string match hold_* $key]) && $value < 0} {
@@ -206,8 +209,24 @@ while {1} {
   set wires_before [wires]
 
   # slew and load with a margin for the new wires, setup by sizing before
-  # buffering, then hold and the level's own steps
+  # buffering, then hold and the level's own steps.
+  # With the parasitics read from a SPEF the repairs have no estimator, so a
+  # net that they create or change had no wire at all in their eyes
+  # (EST-0027, 'using wire load models', and the kit's Liberty has none): in rebuild-3 a new BUFx2 drove the
+  # 110 ps slew of the key_valid[7] wire that it had seen as ideal. With the
+  # placement source set, the estimator gives each net that a repair creates
+  # or changes a Steiner-tree estimate and leaves the others as extracted
+  # (it updates only the nets that an edit invalidates); in runs/eco-3.rst
+  # the count of unannotated drivers stayed at 449 across 160 new cells.
+  # On rebuild-3's routed top one round then ended at +14.6 ps with the
+  # flow's margins, against -22.6 ps unestimated (runs/eco-3.rst).
+  # The detailed-routing source stops here with RSZ-0074, since the routed
+  # database gives the global router no routes to buffer along.
   global_route -start_incremental
+  if {$eco_estimate_new_nets} {
+    est::set_parasitics_src placement
+  }
+  report_parasitic_annotation
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
   repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
     -skip_gate_cloning -skip_buffer_removal -max_utilization 75
@@ -218,6 +237,8 @@ while {1} {
   # the setup and hold repairs after it keep no margin of their own
   size_up_slew_drivers 320 10
   global_connect
+  report_parasitic_annotation
+  figures "round $round estimate"
 
   # only new and resized cells move
   set locked {}
