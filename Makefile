@@ -224,7 +224,11 @@ model:
 # Under make -j the partition's run starts once its GDS is streamed, beside the top's flow.
 OWN_CHECKS := check-floorplan check-withdrawn check-scan-shard check-scan-top check-scan-cases \
   check-xstate check-xstate-cases check-flat-timing check-vt check-clock-tree test-sta-checks
-SIGNOFF_JOBS ?= 6
+# The top's deck is the longest item of a clean build (4,924 s at 6 jobs in
+# rebuild-3, beside the own checks), and it runs once the top's
+# flow is done, so the machine's cores go to it; the partition's run beside
+# the top's placement takes about 20 minutes
+SIGNOFF_JOBS ?= 12
 
 .PHONY: own-checks signoff-shard signoff-top
 
