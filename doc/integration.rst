@@ -453,7 +453,7 @@ Typical-only SRAM views
 Open items
 ----------
 
-The block is not signed off. route-top-5 is a working build, not a clean checkout, and two of the top's own checks fail on it. The sign-off command ran twice on its final databases with ``--record``. The first run ended SIGNOFF FAIL springbok_denc with levels as its only failure, because no run of the partition's own had judged the partition's GDS in that build. The second ran after rebuild-2's partition GDS had been streamed into the top's GDS, read rebuild-2's PASS report of the partition, which judged that GDS, and ended SIGNOFF PASS springbok_denc with 29 items passed. The partition passes the sign-off command and every own check that ran on it in rebuild-2 (runs/rebuild-2.rst). The items below are those still open after the second run and the own checks of route-top-5. Slack through a macro is an estimate (section Typical-only SRAM views).
+The block is not signed off: no clean ``make signoff`` has yet passed at the top. The last one, rebuild-3 (a clean clone of commit 41e4988, runs/rebuild-3.rst), passed the partition (SIGNOFF PASS denc_shard, every own check passing) and left three misses at the top, all from the routed ECO. The routed ECO has since been fixed (commit 6ffb183), and eco-3 (runs/eco-3.rst) took rebuild-3's routed top through it, outside make: there every item below passes and the sign-off command ends SIGNOFF PASS springbok_denc, with the two pending rows of the top removed in its clone. The items stay open until a clean build passes them. Slack through a macro is an estimate (section Typical-only SRAM views).
 
 .. list-table::
    :header-rows: 1
@@ -461,23 +461,27 @@ The block is not signed off. route-top-5 is a working build, not a clean checkou
 
    * - Level
      - Item
-     - route-top-5
-     - Earlier builds
-   * - Top, flat
-     - flat timing (own check)
-     - setup -17.7 ps at SS in ``func`` (TNS -32.7 ps) on the reply head of ``u_shard4`` across the spine into the reply arbiter copies of ``u_shard3`` and ``u_shard7``. Through the partitions' Liberty views the same path reads +46.1 ps, and the sign-off command's worst setup slack at SS is +19.5 ps. The views take the input buffer at a sharp edge, while the top delivers 234 ps of slew, and carry no derate inside the partition (runs/route-top-5.rst). ``shift`` at SS and both modes at FF pass, and hold is +21.0 ps at SS and +6.8 ps at FF
-     - The sessions of route-top-4 stopped on 20 nets without parasitics, and rebuild-1 missed setup by 30.4 ps at SS
+     - rebuild-3 (clean build)
+     - eco-3 (rebuild-3's top, fixed ECO)
    * - Top
-     - clock tree (own check)
-     - ``u_shard2`` and ``u_shard6`` stand 50.4 and 50.3 ps after the top's register mean at SS (limit 50 ps), because the trunk was balanced to an older partition insertion delay. The clock script has been corrected, and the correction has not yet run. The other partitions (28.5 to 43.6 ps), the skew of 41.6 ps, the insertion of at most 476.1 ps and both designed groups pass
-     - Balance passed in route-top-4, where a skew of 84.4 ps failed. In rebuild-1 the partitions stood 4.4 to 22.4 ps off
+     - setup (sign-off command, pending row ``springbok_denc:slack``)
+     - -3.8 ps at SS in ``func`` on one endpoint, ``key_valid[7]`` into lane 7's ingress, behind a BUFx2 that the ECO put on the port's long wire without an estimate of that wire
+     - +42.6 ps at SS; hold +33.0 ps at SS and +14.2 ps at FF
+   * - Top
+     - slew (sign-off command, pending row ``springbok_denc:electrical``)
+     - partition 1's ``key_data[32]`` and ``key_data[43]`` at 101.0 and 92.1 ps against the views' 80 ps input slew limit
+     - every pin within its limit; worst ``key_data[29]`` of partition 1 at 79.45 ps, behind a BUFx24 that cannot be sized further, so another route can put it over
+   * - Top, flat
+     - flat timing (own check, pending row ``flat_timing``)
+     - setup -2.6 ps at SS in ``func`` on the same ``key_valid[7]`` path; every partition boundary +32.7 ps
+     - passes at SS and FF in both modes; boundaries +33.1 ps, hold +20.5 ps at SS and +7.8 ps at FF
 
-A release needs ``make signoff`` from a clean checkout at both levels. rebuild-2 stopped make before the top was built, so the top of commit cfa0d2d has not yet been built that way. route-top-5 ran 6 threads up to global route and 12 from the routed ECO on, while the Makefile pins the top at 14. A layout run repeats exactly only at the same thread count, so the layout figures of the clean build can differ from those given here. The chip reads the block through the hand-off views of ``make views`` (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and the SDC of each mode), which should be written from the databases of that build. No views of route-top-5 were read for these notes.
+A release needs ``make signoff`` from a clean checkout at both levels, and the hand-off views of ``make views`` (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and the SDC of each mode) written from the databases of that build. The figures elsewhere in these notes come from rebuild-2 and route-top-5, as the list below gives. No views of rebuild-3 or eco-3 were read for these notes.
 
 Sources and checks
 ------------------
 
-The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/rebuild-2.rst, runs/route-5.rst, runs/route-top-4.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
+The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/rebuild-2.rst, runs/rebuild-3.rst, runs/eco-3.rst, runs/route-5.rst, runs/route-top-4.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
 
 The figures come from the following runs and targets:
 
