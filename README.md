@@ -13,7 +13,7 @@ The design is **not signed off**. The last clean `make signoff` (rebuild-3) ende
 - **route-top-5** (runs/route-top-5.rst): the top of commit cfa0d2d in a working build, **SIGNOFF PASS springbok_denc** (29 items), with flat timing across the partitions at -17.7 ps. Its figures stand below where rebuild-3 has none to replace them.
 - **rebuild-2** (runs/rebuild-2.rst): the partition of commit cfa0d2d from a clean clone, which rebuild-3 repeated exactly.
 
-The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 came from the routed ECO. With the parasitics read from the extracted SPEF its repairs had no estimator (EST-0027), and the kit's Liberty has no wire load model, so a net that they created had no wire in their eyes: the slew buffer that they put on `key_valid[7]`'s long wire was a BUFx2, which gave 110 ps of slew once routed, and two buffered nets stayed over their limit. The top's ECO now sets the estimator's source to placement after reading the SPEF, so that new and changed nets get Steiner estimates while the others stay extracted (commit 6ffb183). On rebuild-3's routed top that one round ended at +14.6 ps with the flow's margins (-22.6 ps before), and put a BUFx16f on that wire. The ECO also runs a second round on the extracted wires when a round leaves a miss (commit cf95cc7); eco-3 did not need it. The partition keeps its unestimated repairs, whose record ends clean after one round. A clean build of 0fd888d was started from a fresh clone and stopped in the top's global placement, once eco-3 had shown the fix; that partition repeated rebuild-3's exactly (the same ECO figures, an identical SS view). The next step is a clean `make -j3 signoff` of the current commit, about five hours. `make test` passed on a clean clone of commit 2588252 with an empty HOME (6 of 6, 15.5 minutes beside the sign-off runs), after which the README and runs/ change only.
+The partition boundary miss of route-top-5 is closed: the partitions' views leave out the input slew and the derates inside, so their inputs now carry an 80 ps slew limit and the top's repairs time them with 80 ps of setup uncertainty at the partitions' clock pins (implementation plan, section Port budgets). The three misses of rebuild-3 came from the routed ECO. With the parasitics read from the extracted SPEF its repairs had no estimator (EST-0027), and the kit's Liberty has no wire load model, so a net that they created had no wire in their eyes: the slew buffer that they put on `key_valid[7]`'s long wire was a BUFx2, which gave 110 ps of slew once routed, and two buffered nets stayed over their limit. The top's ECO now sets the estimator's source to placement after reading the SPEF, so that new and changed nets get Steiner estimates while the others stay extracted (commit 6ffb183). On rebuild-3's routed top that one round ended at +14.6 ps with the flow's margins (-22.6 ps before), and put a BUFx16f on that wire. The ECO also runs a second round on the extracted wires when a round leaves a miss (commit cf95cc7); eco-3 did not need it. The partition keeps its unestimated repairs, whose record ends clean after one round. A clean build of 0fd888d was started from a fresh clone and stopped in the top's global placement, once eco-3 had shown the fix; that partition repeated rebuild-3's exactly (the same ECO figures, an identical SS view). The next step is a clean `make -j3 signoff` of the current commit, about five hours. `make test` passed with an empty HOME on clean clones of commit 2588252 (6 of 6, 15.5 minutes beside the sign-off runs) and of commit 3c3d36e (6 of 6, 9 minutes), after which only this sentence changes.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
