@@ -16,7 +16,7 @@ The plan was reviewed before design work by working concrete cases through it: o
      - high
      - The kit's macro model ORs write data into the word and drives X on read data in cycles without a read. A sweep of zeros leaves power-up X in every word, and a clear leaves old keys valid.
      - The project's own macro model (tb/fakeram_256x64.sv: a write overwrites the word, read data is registered) is named for simulation and sign-off. Read data is used only in the cycle after its read.
-     - ``test=clear`` (clear in mid-traffic, then the same keys again with first = 1). Gate-level simulation from three random starts and from all ones, on the synthesized and final netlists of both levels (sign-off check gatesim, passed at both levels in runs/rebuild-1.rst).
+     - ``test=clear`` (clear in mid-traffic, then the same keys again with first = 1). Gate-level simulation from three random starts and from all ones, on the synthesized and final netlists of both levels (sign-off check gatesim, passed at both levels in runs/rebuild-1.rst and in release 1.0, runs/release-1.0.rst).
    * - R2
      - high
      - Two shards reply to one lane in one cycle. The loser has nowhere to wait and the shard pipeline cannot stall with read data in flight, so a reply is lost and the lane hangs.

@@ -3,7 +3,7 @@ Springbok-DENC integration notes
 
 Springbok-DENC (``springbok_denc``) is an eight-lane dictionary encoder for ASAP7 at 1.0 GHz, delivered to the chip as one hard block. Each lane takes one 64-bit column value per cycle on the west edge and returns, in arrival order, a 13-bit code with first-occurrence and overflow flags on the east edge. Inside the block, eight copies of the hardened partition ``denc_shard`` stand in two rows of four on either side of a horizontal spine, and each partition holds four ``fakeram_256x64`` macros, 32 in all. Two instances of the block are placed beside the column-scan clusters.
 
-The block is not signed off (section Open items). The partition is that of rebuild-2, a clean clone of commit cfa0d2d whose sign-off run ended SIGNOFF PASS (runs/rebuild-2.rst), and its figures are identical to those of route-5 (runs/route-5.rst). The top is that of route-top-5, a working build of the same commit's top flow on route-5's partition views (runs/route-top-5.rst). Layout figures were printed by ``make integration-figures`` on the final databases of route-top-5 and rebuild-2. Function, resets and budgets are those of the implementation plan and the interface specification.
+The block is signed off: release 1.0 (commit 621642c) was built by one ``make -j3 signoff`` from a clean clone, which ended SIGNOFF PASS at both levels with every own check passing, and its hand-off views by ``make views`` in the same clone (runs/release-1.0.rst). Every figure in these notes comes from that build unless it names another run: layout figures were printed by ``make integration-figures`` on its final databases, clock figures by ``make check-clock-tree``, and power, IR drop, port and slack figures by the sign-off command. Function, resets and budgets are those of the implementation plan and the interface specification.
 
 Outline and placement
 ---------------------
@@ -13,7 +13,7 @@ Outline and placement
    :widths: 30 70
 
    * - Item
-     - Value (final database of route-top-5)
+     - Value (final database of release 1.0)
    * - Outline
      - 439.344 by 321.570 um, 141,279.9 um2 (1.37:1)
    * - Core
@@ -83,7 +83,7 @@ The origin (the lower-left corner of the placed outline) must lie on the site an
 Pins
 ----
 
-Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner, measured on the final database of route-top-5. Under MX a y coordinate becomes 321.570 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
+Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner, measured on the final database of release 1.0. Under MX a y coordinate becomes 321.570 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -169,19 +169,19 @@ The block has two clocks, ``clk`` for the core and ``pclk`` for the APB register
    * - ``clk``
      - 1.0 ns, 10.0 ns
      - 3,844 in the top
-     - 434.5 / 458.3 / 476.1 ps
-     - 263.4 / 290.5 / 306.5 ps
+     - 448.6 / 479.4 / 507.7 ps
+     - 280.1 / 304.5 / 332.8 ps
    * - ``pclk``
      - 10.0 ns, 10.0 ns
      - 50
-     - 223.7 / 231.1 / 239.3 ps
-     - 144.5 / 149.5 / 158.2 ps
+     - 207.7 / 223.8 / 228.9 ps
+     - 132.8 / 147.9 / 151.9 ps
 
-The insertion delays are late arrivals with the constraints' derates, from ``make check-clock-tree`` on the final databases of route-top-5, and the register counts come from ``make integration-figures``. The ``clk`` insertion delays leave out the two register groups that are clocked late by design (implementation plan, section Clock trees), although the register count includes them. The reply crossbar's 160 stage 2 registers arrive 56.0 ps after the other registers' mean at SS (504.4 to 525.2 ps), and the eight lanes' ``key_ready`` registers 24.0 ps after it (465.7 to 498.3 ps). At FF the offsets are 32.5 and 14.8 ps.
+The insertion delays are late arrivals with the constraints' derates, from ``make check-clock-tree`` on the final databases of release 1.0, and the register counts come from ``make integration-figures``. The ``clk`` insertion delays leave out the two register groups that are clocked late by design (implementation plan, section Clock trees), although the register count includes them. The reply crossbar's 160 stage 2 registers arrive 53.7 ps after the other registers' mean at SS (511.5 to 542.7 ps), and the eight lanes' ``key_ready`` registers 30.8 ps after it (493.5 to 518.1 ps). At FF the offsets are 30.1 and 19.6 ps.
 
-The partitions' registers are not counted in the ``clk`` row either. Their clock pins are reached over a trunk of their own at 251.5 to 273.4 ps at SS, and each partition's tree adds 220.6 to 256.3 ps (register mean 235.3 ps, rebuild-2). The partitions then stand 28.5 to 50.4 ps after the top's register mean at SS (limit 50 ps), and 12.9 to 33.0 ps after it at FF. ``u_shard2`` and ``u_shard6`` exceed the limit at SS by 0.4 and 0.3 ps (section Open items).
+The partitions' registers are not counted in the ``clk`` row either. Their clock pins are reached over a trunk of their own at 240.4 to 243.5 ps at SS (155.2 to 160.1 ps at FF), and each partition's tree adds 220.6 to 256.3 ps at SS (register mean 235.3 ps; 139.0 ps at FF). The partitions' registers then stand 3.7 to 0.6 ps before the top's register mean at SS and 10.3 to 5.4 ps before it at FF (limit 50 ps).
 
-The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). That mean takes each register's arrival midway between its early and late value, so it lies below the late arrivals of the table. The sign-off command reads it as 429.5 ps at SS and 272.9 ps at FF for ``clk``, and 215.6 ps at SS and 139.6 ps at FF for ``pclk``. The chip's clock must therefore reach the block's ``clk`` pin 429.5 ps at SS (272.9 ps at FF) ahead of the chip registers that exchange data with the block, and its ``pclk`` pin 215.6 ps at SS (139.6 ps at FF) ahead of the chip's APB registers. Any difference between the chip's clock advance and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target and within the top's own target of 550 ps (implementation plan, section Clock trees).
+The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). That mean takes each register's arrival midway between its early and late value, so it lies below the late arrivals of the table. The sign-off command reads it as 449.0 ps at SS and 285.7 ps at FF for ``clk``, and 208.1 ps at SS and 137.7 ps at FF for ``pclk``. The chip's clock must therefore reach the block's ``clk`` pin 449.0 ps at SS (285.7 ps at FF) ahead of the chip registers that exchange data with the block, and its ``pclk`` pin 208.1 ps at SS (137.7 ps at FF) ahead of the chip's APB registers. Any difference between the chip's clock advance and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target and within the top's own target of 570 ps (implementation plan, section Clock trees).
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between them passes a two-flop synchronizer inside the block or is qualified by one (interface specification, section Clock-domain crossings). The chip needs no phase relation between the two clocks.
 
@@ -263,12 +263,12 @@ Port delays count from the clock arrival at the block's register nearest the mea
      - held at 0
      - held at 1
 
-In route-top-5 no port meets logic without a buffer between, every port register stands within 42.2 ps of its clock's mean at SS (limit 50 ps), and the smallest hold slack at a port is +6.8 ps at FF, from ``key_data[345]`` (sign-off command).
+In release 1.0 no port meets logic without a buffer between, every port register stands within 47.0 ps of its clock's mean at SS (limit 50 ps), the smallest hold slack is +16.0 ps at FF, from ``key_data[117]``, and the smallest setup slack +33.5 ps at SS, from ``key_valid[7]`` (sign-off command). Each partition input's slew is within the partition views' 80 ps; the closest is partition 1's ``key_data[29]`` at 79.45 ps at SS (section Open items).
 
 Power
 -----
 
-The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final database of route-top-5 as below.
+The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final database of release 1.0 as below.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +322,8 @@ Inside the block, the M9 straps are joined by V8 arrays (cut pitch 0.114 um) to 
 
    * - Layer
      - Direction
-     - Top (route-top-5)
-     - Partition (rebuild-2)
+     - Top (release 1.0)
+     - Partition (release 1.0)
    * - M9
      - vertical
      - 1.6 um at 21.6 um for each net, the block's pins
@@ -351,14 +351,14 @@ The chip connects to the block on M9 only, and it must join every VDD and VSS sh
      - Value
      - Run
    * - Power at TT (0.70 V)
-     - 283.2 mW, of which 262.3 mW in the eight partitions at 32.79 mW each (estimate, with each macro assumed to draw 2.0 mW)
-     - sign-off command, route-top-5 and rebuild-2
+     - 283.5 mW, of which 262.3 mW in the eight partitions at 32.79 mW each (estimate, with each macro assumed to draw 2.0 mW)
+     - sign-off command, release 1.0
    * - Static drop, top grid
      - 0.71% on VDD, 1.02% on VSS (limit 2%)
-     - sign-off command, route-top-5
+     - sign-off command, release 1.0
    * - Static drop, partition
      - 0.62% on VDD, 0.63% on VSS (limit 1%)
-     - sign-off command, rebuild-2
+     - sign-off command, release 1.0
 
 The specification's 3% static drop per rail is shared as 1% in the partition and 2% in the top grid (implementation plan, section Power). Added, the two levels' worst drops come to 1.33% on VDD and 1.65% on VSS. The chip grid's own drop up to the M9 pins comes on top of these figures.
 
@@ -374,7 +374,7 @@ Scan chains
 
 The block has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 15 are clocked by ``clk``. Chain k runs through the top's own ``clk`` registers in the column of partition k / 2 (the southern half of the column for the lower partition, the northern half for the upper one), then through chain k mod 2 of ``u_shard`` k / 2, and ends on the top register of its segment nearest the ``scan_out`` pin. Chain 16 holds the 50 ``pclk`` registers. Chains are shifted in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 10 ns), and ``scan_en`` and ``test_mode`` are held at 0 in ``func``. No other test mode is constrained.
 
-The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-figures`` on the final databases of route-top-5 and its partition. The block holds 34,958 scan flops, 3,894 in the top and 3,883 in each partition (two chains of 1,942 and 1,941). ``make check-scan-top`` shifted every chain of route-top-5, and ``make check-scan-shard`` both chains of rebuild-2.
+The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-figures`` on the final databases of release 1.0. The block holds 34,958 scan flops, 3,894 in the top and 3,883 in each partition (two chains of 1,942 and 1,941). ``make check-scan-top`` and ``make check-scan-shard`` shifted every chain of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -387,44 +387,44 @@ The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-f
      - Length
    * - 0, 1
      - ``clk``
-     - 215, 215
+     - 209, 208
      - ``u_shard0`` chains 0, 1
-     - 2,157, 2,156
+     - 2,151, 2,149
    * - 2, 3
      - ``clk``
-     - 391, 390
+     - 400, 399
      - ``u_shard1`` chains 0, 1
-     - 2,333, 2,331
+     - 2,342, 2,340
    * - 4, 5
      - ``clk``
-     - 269, 269
+     - 303, 303
      - ``u_shard2`` chains 0, 1
-     - 2,211, 2,210
+     - 2,245, 2,244
    * - 6, 7
      - ``clk``
-     - 86, 86
+     - 50, 49
      - ``u_shard3`` chains 0, 1
-     - 2,028, 2,027
+     - 1,992, 1,990
    * - 8, 9
      - ``clk``
-     - 216, 215
+     - 209, 209
      - ``u_shard4`` chains 0, 1
-     - 2,158, 2,156
+     - 2,151, 2,150
    * - 10, 11
      - ``clk``
-     - 391, 390
+     - 400, 400
      - ``u_shard5`` chains 0, 1
-     - 2,333, 2,331
+     - 2,342, 2,341
    * - 12, 13
      - ``clk``
-     - 270, 269
+     - 303, 303
      - ``u_shard6`` chains 0, 1
-     - 2,212, 2,210
+     - 2,245, 2,244
    * - 14, 15
      - ``clk``
-     - 86, 86
+     - 50, 49
      - ``u_shard7`` chains 0, 1
-     - 2,028, 2,027
+     - 1,992, 1,990
    * - 16
      - ``pclk``
      - 50
@@ -443,7 +443,7 @@ The flow reads the ASAP7 platform through a copy at build/kit/asap7, from which 
 - It fails if any file of the copy, compressed Liberty and GDS included, still names the macro.
 - It replaces an existing copy only when the contents differ, to avoid disturbing runs that read it.
 
-It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in the synthesized, scan and final netlists of route-top-5 and its partition, nor in those of rebuild-2. Chip-level runs that read the block should read the platform through the same copy.
+It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in the synthesized, scan and final netlists of either level in release 1.0. Chip-level runs that read the block should read the platform through the same copy.
 
 Typical-only SRAM views
 -----------------------
@@ -453,41 +453,25 @@ Typical-only SRAM views
 Open items
 ----------
 
-The block is not signed off: no clean ``make signoff`` has yet passed at the top. The last one, rebuild-3 (a clean clone of commit 41e4988, runs/rebuild-3.rst), passed the partition (SIGNOFF PASS denc_shard, every own check passing) and left three misses at the top, all from the routed ECO. The routed ECO has since been fixed (commit 6ffb183), and eco-3 (runs/eco-3.rst) took rebuild-3's routed top through it, outside make: there every item below passes and the sign-off command ends SIGNOFF PASS springbok_denc, with the two pending rows of the top removed in its clone. The items stay open until a clean build passes them. Slack through a macro is an estimate (section Typical-only SRAM views).
+Release 1.0 signs off at both levels with an empty pending list, and every own check passes (runs/release-1.0.rst). The following stay open as limits or weaknesses of the block, not as misses:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 42 30
-
-   * - Level
-     - Item
-     - rebuild-3 (clean build)
-     - eco-3 (rebuild-3's top, fixed ECO)
-   * - Top
-     - setup (sign-off command, pending row ``springbok_denc:slack``)
-     - -3.8 ps at SS in ``func`` on one endpoint, ``key_valid[7]`` into lane 7's ingress, behind a BUFx2 that the ECO put on the port's long wire without an estimate of that wire
-     - +42.6 ps at SS; hold +33.0 ps at SS and +14.2 ps at FF
-   * - Top
-     - slew (sign-off command, pending row ``springbok_denc:electrical``)
-     - partition 1's ``key_data[32]`` and ``key_data[43]`` at 101.0 and 92.1 ps against the views' 80 ps input slew limit
-     - every pin within its limit; worst ``key_data[29]`` of partition 1 at 79.45 ps, behind a BUFx24 that cannot be sized further, so another route can put it over
-   * - Top, flat
-     - flat timing (own check, pending row ``flat_timing``)
-     - setup -2.6 ps at SS in ``func`` on the same ``key_valid[7]`` path; every partition boundary +32.7 ps
-     - passes at SS and FF in both modes; boundaries +33.1 ps, hold +20.5 ps at SS and +7.8 ps at FF
-
-A release needs ``make signoff`` from a clean checkout at both levels, and the hand-off views of ``make views`` (GDS, LEF, netlists, Liberty and SPEF at SS, TT and FF, and the SDC of each mode) written from the databases of that build. The figures elsewhere in these notes come from rebuild-2 and route-top-5, as the list below gives. No views of rebuild-3 or eco-3 were read for these notes.
+- The slew at partition 1's ``key_data[29]`` is 79.45 ps at SS against the partition views' 80 ps input limit, a margin of 0.55 ps, behind a BUFx24 driver that the routed ECO cannot size further. It was the same in eco-3. A change of the top's routing can put it over; a repeater nearer the partition pin would give it room.
+- Every slack through a macro path is an estimate (section Typical-only SRAM views).
+- The ``clk`` insertion delay, 448.6 to 507.7 ps at SS, is over the implementation plan's 350 ps target and within the top's own 570 ps target; the chip's clock advance must match the mean arrivals of section Clocks.
+- The sign-off deck ran on 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
+- The orientations and the origin grid, the connection of the chip grid to the M9 pins and routing over the block have not been tried in a chip floorplan.
 
 Sources and checks
 ------------------
 
-The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/rebuild-2.rst, runs/rebuild-3.rst, runs/eco-3.rst, runs/route-5.rst, runs/route-top-4.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
+The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/release-1.0.rst, runs/eco-3.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
 
-The figures come from the following runs and targets:
+The figures come from the following targets, all run on the final databases of release 1.0 in its clone:
 
-- ``make integration-figures`` on the final databases of route-top-5 and rebuild-2 gave the outline, grid, routing layers, pins, lane windows, spine, origin grid, mirror offset, supply shapes and straps, row clearances, register counts and scan chain lengths. The top's chains were traced into route-5's partition database, which the top was built on.
-- ``make check-clock-tree`` at SS and FF on route-top-5 gave the insertion delays, the designed groups and the partitions' balance, and on rebuild-2 the partition's own tree.
-- The second sign-off run on route-top-5 and the sign-off run of rebuild-2 gave power, IR drop, the mean clock arrivals, the port figures, slack and the verdicts. The first run on route-top-5 knew of no partition run and counted the partitions' power as nothing (20.9 mW in all).
-- ``make check-flat-timing``, ``make check-scan-top`` and ``make check-withdrawn`` on route-top-5, and the partition's own checks of rebuild-2, gave the flat timing, scan shift and withdrawn-macro results.
+- ``make integration-figures`` gave the outline, grid, routing layers, pins, lane windows, spine, origin grid, mirror offset, supply shapes and straps, row clearances, register counts and scan chain lengths. Against route-top-5's databases, which the previous version of these notes used, only the scan chains' top segments and the routed wire lengths differ.
+- ``make check-clock-tree`` at SS and FF gave the insertion delays, the designed groups and the partitions' balance, and the partition's own tree.
+- The sign-off runs of both levels gave power, IR drop, the mean clock arrivals, the port figures, slack and the verdicts.
+- ``make check-flat-timing``, ``make check-scan-shard``, ``make check-scan-top`` and ``make check-withdrawn`` gave the flat timing, scan shift and withdrawn-macro results.
+- ``make views`` and ``make check-views`` gave the hand-off views and their agreement with each other and with routed timing (section Kit set-up names how the kit copy is made).
 
-The following were not checked. The orientations and the origin grid were derived from the measured pin and strap positions and the kit's tracks, and have not been tried in a chip floorplan. Neither way of joining the M9 pins has been tried, and routing over the block was not examined. The sections on resets, port budgets and kit set-up were not measured again, and follow the constraints and scripts that they name. The path of the top's flat setup miss was not read.
+The following were not checked. The orientations and the origin grid were derived from the measured pin and strap positions and the kit's tracks, and have not been tried in a chip floorplan. Neither way of joining the M9 pins has been tried, and routing over the block was not examined. The sections on resets, port budgets and kit set-up were not measured again, and follow the constraints and scripts that they name.
