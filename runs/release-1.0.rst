@@ -46,6 +46,12 @@ Verdicts
 
 Both runs wrote their figures to runs/signoff.csv in the clone, which is copied here; the partition's figures are those of rebuild-3 unchanged.
 
+Afterwards, in the same clone and build, the release bars of the partition (``signoff run signoff/denc_shard.toml --release -j 8 --out build/signoff-release/denc_shard``, 19 minutes, beside a CI run) ended::
+
+   SIGNOFF PASS denc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench counts 15 items rather than 16, since an extra bench does not count at a release, and its record item compared the figures with runs/signoff.csv and passed. The top's release run (``--release`` on signoff/springbok_denc.toml, about 40 minutes) was not run: it could not have ended within the session. At commit 621642c the top's rows of runs/signoff.csv still held route-top-5's figures, which this record's commit replaces with the release run's.
+
 Partition
 ---------
 

@@ -36,6 +36,7 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
+- The release bars (`signoff run --release`) passed at the partition (SIGNOFF PASS denc_shard, 29 passed, on the release build) and have not been run at the top, for lack of time in the session (runs/release-1.0.rst).
 - The latency script asks git for the netlists' commit in their real folder, so with build/ linked out of the checkout it writes the commit as not recorded unless `LATENCY_FLAGS=--netlist-commit SHA` names it, as the release run did.
 - Not tried: the block in a chip floorplan (orientations, origin grid, the chip grid's connection to M9), and routing over the block (doc/integration.rst).
 
