@@ -162,6 +162,7 @@ $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.png &: $(c
       $$(SDC_$(1)) $(3))
 	BLOCK=$(1) OUT_DIR=$(2) IN_DB=$(2)/10_eco.odb SDC=$$(SDC_$(1)) \
 	  $(call OPENROAD,$(1)) flow/lib/final.tcl |& tee $(2)/logs/final.log
+	scripts/built_by.sh $(2)/final.v
 
 $(2)/final.gds: $(KIT) $(call hashed,$(2)/final.def flow/lib/gds.py $(4))
 	DESIGN=$(1) IN_DEF=$(2)/final.def OUT_GDS=$$@ BLOCK_GDS="$(4)" BLOCK_LEF="$(5)" \

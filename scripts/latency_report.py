@@ -119,18 +119,51 @@ def checkout_state():
             "tb_changed": sorted(p for p in changed if p.startswith("tb/"))}
 
 
-def netlist_state(path, commit):
-    real = os.path.realpath(path)
-    if not os.path.isfile(real):
+def netlist_state(path):
+    """The netlist's digest and the commit that built it, from the record that the
+    flow's final stage writes beside it (scripts/built_by.sh). A netlist without a
+    record, or whose record names another digest, stops the report."""
+    if not os.path.isfile(path):
         raise Broken(f"{path} does not exist")
     digest = hashlib.sha256()
-    with open(real, "rb") as source:
+    with open(path, "rb") as source:
         for block in iter(lambda: source.read(1 << 20), b""):
             digest.update(block)
-    if commit is None:
-        commit = git("rev-parse", "HEAD", cwd=os.path.dirname(real))
-    return {"path": path, "real": real, "sha256": digest.hexdigest()[:16], "commit": commit,
-            "date": time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(real)))}
+    record_path = path + ".built"
+    if not os.path.isfile(record_path):
+        raise Broken(f"{path} has no build record ({record_path}, written by scripts/built_by.sh in the flow's "
+                     f"final stage), so the commit that built it is unknown")
+    record = {}
+    with open(record_path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            words = line.split(None, 1)
+            if len(words) != 2 or words[0] not in ("commit", "dirty", "sha256", "date"):
+                raise Broken(f"{record_path}:{number}: unread line {line!r}")
+            record[words[0]] = words[1]
+    for key in ("commit", "dirty", "sha256"):
+        if key not in record:
+            raise Broken(f"{record_path} has no {key} line")
+    if not re.fullmatch(r"[0-9a-f]{40}", record["commit"]) or record["dirty"] not in ("yes", "no"):
+        raise Broken(f"{record_path}: commit or dirty line unreadable")
+    if record["sha256"] != digest.hexdigest():
+        raise Broken(f"{record_path} was written for another netlist (sha256 {record['sha256'][:16]}, "
+                     f"{path} has {digest.hexdigest()[:16]})")
+    return {"path": path, "sha256": digest.hexdigest()[:16], "commit": record["commit"],
+            "dirty": record["dirty"] == "yes",
+            "date": time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))}
+
+
+def netlist_source(shard, top):
+    """How the report names the commit of the two netlists."""
+    def one(item):
+        changes = " with uncommitted changes" if item["dirty"] else ""
+        return f"commit {item['commit'][:12]}{changes}"
+    if (shard["commit"], shard["dirty"]) == (top["commit"], top["dirty"]):
+        return f"built at {one(shard)}"
+    return f"built at {one(top)} (top) and {one(shard)} (partition)"
 
 
 # builds
@@ -893,7 +926,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--shard-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--netlist-commit", help="commit that built the netlists, when they lie outside a checkout")
+    parser.add_argument("--record-only", action="store_true",
+                        help="read the netlists' build records and stop, without a simulation")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
     parser.add_argument("--doc", default="doc/latency.rst")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
@@ -906,12 +940,16 @@ def main():
     command = " ".join([os.path.relpath(sys.argv[0], ROOT)] + sys.argv[1:])
 
     try:
+        shard = netlist_state(args.shard_netlist)
+        top = netlist_state(args.top_netlist)
+        source = netlist_source(shard, top)
+        if args.record_only:
+            print(f"latency: the final netlists were {source}")
+            return 0
         os.makedirs(args.work, exist_ok=True)
         state = checkout_state()
         copies = snapshot(args.work)
         hasher = Hasher()
-        shard = netlist_state(args.shard_netlist, args.netlist_commit)
-        top = netlist_state(args.top_netlist, args.netlist_commit)
         if not args.skip_gate and not os.path.isdir(args.kit):
             raise Broken(f"no kit at {args.kit} (run make kit)")
 
@@ -925,9 +963,6 @@ def main():
             log(f"RTL test={test}: {rtl['runs'][test]['seconds']:.0f} s")
 
         gate = {"label": "Gate level", "short": "gate level", "runs": {}, "missing": {}}
-        commits = {item["commit"] for item in (shard, top)}
-        source = (f"built at commit {shard['commit'][:12]}" if len(commits) == 1 and shard["commit"]
-                  else "of a commit that was not recorded")
         gate["description"] = (f"the final netlists {source}, {top['path']} (sha256 {top['sha256']}, written "
                                f"{top['date']} UTC) and {shard['path']} (sha256 {shard['sha256']}, written "
                                f"{shard['date']} UTC), with cell models read from the kit's TT Liberty, the clock "
