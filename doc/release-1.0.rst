@@ -9,7 +9,7 @@ Verdicts
 - ``denc_shard``: **SIGNOFF PASS** (28 passed): setup +4.8 ps at SS, hold +16.8 ps at SS and +7.0 ps at FF, IR drop 0.63%.
 - ``springbok_denc``: **SIGNOFF PASS** (29 passed; the deck, IR drop, levels and the die-area goals included): setup +33.5 ps at SS, hold +37.3 ps at SS and +16.0 ps at FF, IR drop 1.02%, power 283.5 mW at TT.
 - Every own check passed: floorplan and scan targets, withdrawn macro, scan shift of all 19 chains, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock tree at both levels, and each check's bad inputs.
-- The partition's release bars (``signoff run --release``) ended SIGNOFF PASS denc_shard (29 passed) on the same build. The top's release run was not run (runs/release-1.0.rst).
+- The release bars (``signoff run --release``) passed at both levels on the same build: SIGNOFF PASS denc_shard (29 passed, 19 minutes) and SIGNOFF PASS springbok_denc (30 passed, 53 minutes, ``record`` 38 of 38 and ``lock`` 2 of 2 included), runs/release-1.0.rst.
 - ``make check-views`` passed at both levels, and no netlist of the build or of the views contains ``fakeram_256x128``.
 - ``make latency``: hit 7 and miss 17 cycles on every lane at RTL and gate level (bounds 7 and 18); 8.000 keys per cycle in the hit phase and 4.778 in the miss phase (doc/latency.rst).
 
@@ -45,6 +45,5 @@ Nothing is on the pending list. These stay open as limits or weaknesses (README,
 - The request crossbar's fairness is kept per lane, not per request, which gives the miss phase its 96-cycle maximum; the latency bounds hold.
 - The SRAM has a typical timing view only, so timing through it is an estimate at every corner, and its power draw is assumed.
 - The top's sign-off deck reads 291 of its 1,452 windows.
-- The top's release bars (``signoff run signoff/springbok_denc.toml --release``) have not been run; the partition's pass.
 - The block has not been placed in a chip floorplan: orientations, the origin grid and the chip grid's connection to M9 are derived, not tried.
-- The latency script needs ``--netlist-commit`` when the build folder is a link out of the checkout, or it writes the netlists' commit as not recorded.
+- The latency script of this release needed ``--netlist-commit`` when the build folder was a link out of the checkout. From commit 06cd17a on, the final stage writes a build record beside each netlist (``final.v.built``) and the report reads the commit from it; release 1.0's build has no such record, so the report now stops on it.

@@ -50,7 +50,14 @@ Afterwards, in the same clone and build, the release bars of the partition (``si
 
    SIGNOFF PASS denc_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its bench counts 15 items rather than 16, since an extra bench does not count at a release, and its record item compared the figures with runs/signoff.csv and passed. The top's release run (``--release`` on signoff/springbok_denc.toml, about 40 minutes) was not run: it could not have ended within the session. At commit 621642c the top's rows of runs/signoff.csv still held route-top-5's figures, which this record's commit replaces with the release run's.
+Its bench counts 15 items rather than 16, since an extra bench does not count at a release, and its record item compared the figures with runs/signoff.csv and passed. At commit 621642c the top's rows of runs/signoff.csv still held route-top-5's figures, which this record's commit (1173943) replaces with the release run's.
+
+The top's release bars ran later on the same build, unchanged since the run above (its databases, GDS and views untouched), with the clone checked out at d90bfd4, whose flow inputs equal 621642c's and whose runs/signoff.csv holds the release run's figures. ``signoff run signoff/springbok_denc.toml --release -j 12 --out build/signoff-release/springbok_denc`` took 53 minutes (the deck 11 of them) and ended::
+
+   PASS  record       38 of 38 items passed, 0 s
+   SIGNOFF PASS springbok_denc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the release run's (setup +33.5 ps, hold +16.0 ps, 283.5 mW, 28,828 cells), and ``lock`` passed 2 of 2. Release 1.0 is therefore released at both levels by the project's own definition.
 
 Partition
 ---------
@@ -179,6 +186,15 @@ Latency
 -------
 
 ``make latency`` (scripts/latency_report.py) ran the bench's ``test=workload`` and ``test=latency`` on the RTL and on the release's final netlists of both levels (gate level, the kit's TT cell models and the project's macro model, no delays); all four runs ended BENCH PASS, and doc/latency.rst is the report that it wrote. In both tests every key was accepted and returned at the same edges, and hit or missed alike, at RTL and at gate level (308,854 keys of ``test=workload``, 4,768 of ``test=latency``).
+
+The release run named the netlists' commit with ``LATENCY_FLAGS="--netlist-commit 621642c..."``, since the script then asked git in the netlists' real folder, which lay outside the checkout. From commit 06cd17a on, the final stage writes ``final.v.built`` (commit, uncommitted-change flag and sha256) beside each netlist and the report reads it, with no option. On this build, which predates the record, the report stops as it should::
+
+   $ scripts/latency_report.py --record-only --work scratch \
+       --shard-netlist .../denc_shard/final.v --top-netlist .../springbok_denc/final.v
+   LATENCY ERROR: Broken: .../denc_shard/final.v has no build record (.../denc_shard/final.v.built,
+   written by scripts/built_by.sh in the flow's final stage), so the commit that built it is unknown
+
+(exit 2; the build folder's path is shortened here). ``make check-latency-cases`` runs the same refusal on a netlist without a record and on one whose record names another netlist, and reads a record written for its netlist.
 
 - Uncontended: 7 cycles for every hit and 17 for every miss, on every lane, at RTL and at gate level (bounds 7 and 18).
 - Hit phase: 8.000 keys per cycle, every key 7 cycles.

@@ -6,7 +6,7 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 ## Status
 
-**Release 1.0 is commit 621642c, and it is signed off at both levels.** Its figures come from one clean build of that commit (runs/release-1.0.rst): `make -j3 signoff` in a fresh clone with an empty build folder, which ended with **SIGNOFF PASS denc_shard** (28 passed) and **SIGNOFF PASS springbok_denc** (29 passed; the deck, IR drop, levels and die-area goals included) and every own check passing, then `make views`, `make check-views` (pass), `make check-views-cases` (a miss on each bad view), `make integration-figures` and `make latency` in the same clone. signoff/pending is empty. Commits after 621642c change only the records, this README and the documents in doc/; their figures come from that run. The release notes are doc/release-1.0.rst.
+**Release 1.0 is commit 621642c, and it is signed off and released at both levels.** Its figures come from one clean build of that commit (runs/release-1.0.rst): `make -j3 signoff` in a fresh clone with an empty build folder, which ended with **SIGNOFF PASS denc_shard** (28 passed) and **SIGNOFF PASS springbok_denc** (29 passed; the deck, IR drop, levels and die-area goals included) and every own check passing, then `make views`, `make check-views` (pass), `make check-views-cases` (a miss on each bad view), `make integration-figures` and `make latency` in the same clone. signoff/pending is empty. Commits after 621642c change only the records, this README and the documents in doc/; their figures come from that run. On the same build the release bars passed at both levels: `signoff run --release` ended SIGNOFF PASS denc_shard (29 passed) and SIGNOFF PASS springbok_denc (30 passed, `record` and `lock` included). The release notes are doc/release-1.0.rst.
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
@@ -36,8 +36,6 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
-- The release bars (`signoff run --release`) passed at the partition (SIGNOFF PASS denc_shard, 29 passed, on the release build) and have not been run at the top, for lack of time in the session (runs/release-1.0.rst).
-- The latency script asks git for the netlists' commit in their real folder, so with build/ linked out of the checkout it writes the commit as not recorded unless `LATENCY_FLAGS=--netlist-commit SHA` names it, as the release run did.
 - Not tried: the block in a chip floorplan (orientations, origin grid, the chip grid's connection to M9), and routing over the block (doc/integration.rst).
 
 RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
@@ -76,13 +74,13 @@ The tools that the project needs are on the PATH of the implementation machine: 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: the hash model, the four-state reset run with its bad inputs, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check, and the withdrawn-macro check. About 20 minutes. |
+| `make test` | The CI checks: the hash model, the four-state reset run with its bad inputs, the latency report's netlist-record check on its bad inputs, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check, and the withdrawn-macro check. About 20 minutes. |
 | `make place-shard`, `make place-top` | Synthesis, scan, floorplan, power grid and placement of one level. |
 | `make model` | The two Murphi models of the protocols (outside CI). |
 | `make gds-shard`, `make gds-top` | A level through the clock tree, global and detailed routing, fill, extraction and GDS. The top takes the routed partition's LEF and Liberty views (`make abstract-shard`, one corner a session) and its GDS. |
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
-| `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. When build/ is a link out of the checkout, name the netlists' commit with `LATENCY_FLAGS=--netlist-commit SHA`, or the report writes it as not recorded. |
+| `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. The netlists' commit comes from the record that the final stage writes beside each (`final.v.built`); a netlist without one stops the report, and `make check-latency-cases` shows that on its bad inputs. |
 | `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 signoff` (release 1.0, runs/release-1.0.rst) the partition reached its GDS in 1 h 47 min and the top in 4 h 8 min, and the top's sign-off run at 12 jobs ended 4 h 45 min from the start, and the own checks 4 h 51 min from the start. A second routed ECO round, when the first leaves a miss, adds about an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
