@@ -55,7 +55,7 @@ The plan was reviewed before design work by working concrete cases through it: o
    * - S1
      - high
      - Shard X last granted lane 6. Lanes 6 and 7 each repeat keys stored in X every second cycle in opposite cycles, always missing their caches. Lane 0 is refused in every cycle in which it may ask and barred the next, so it is never served.
-     - While a shard's waiting set of refused lanes is not empty, every other lane can be granted at most once more (implementation plan, section Request crossbar).
+     - A refused lane joins the shard's waiting set, and a waiting lane that asks wins over every lane that has had its grant and is not waiting (implementation plan, section Request crossbar). The release 1.1 review (E3) showed that this gives no fixed count of other grants, and the plan no longer claims one.
      - ``test=starve`` (the three-lane pattern with a key every second, third and fifth cycle; the fifth-cycle pattern starves lane 0 under plain round robin, because a refused lane asks again five cycles later).
    * - M1
      - high
@@ -92,5 +92,35 @@ The plan was reviewed before design work by working concrete cases through it: o
      - The deliverable asks for clock gates behind wrappers, and synthesis inferred the five gates of the partition, which the clock script then found by a generated name.
      - Every gate is a ``denc_clock_gate`` instance in the RTL (``ICGx1_ASAP7_75t_R``, SE on ``scan_en``), and synthesis infers none.
      - Equivalence and gate-level simulation (sign-off), ``make check-scan-shard`` (the gates pass the clock in shift), the four-state reset run.
+   * - E1
+     - high
+     - Release 1.1 review, from the plan's text alone: read literally, a request was held out whenever its lane had been refused at the shard in the cycle before with another index, even if the lane already waited there. A waiting lane's older request for the shard then held out its kept request in every round, every six cycles, and the lane never retired a key.
+     - The previous-cycle rule applies only to a lane that does not wait at the shard yet; a waiting lane is admitted with its kept index alone (implementation plan, section Refused requests). The RTL of eco/eco1_rtl.patch tests the waiting set first.
+     - The ordering monitor and watchdog in every bench run of release 1.1, ``test=order``, the Murphi model denc_messages with the waiting rule.
+   * - E2
+     - medium
+     - Release 1.1 review: a request held out during a wait is refused, and once the kept request is granted a later request of its lane that was already in flight can be granted first.
+     - None in release 1.1: the guarantee is stated for the request whose refusal starts the wait, and the interface leaves the order of a lane's requests at a shard free, except that ways are claimed in the order in which the shard takes the requests.
+     - Counted by the ordering monitor in every bench run of release 1.1 (figure ``held_out_overtaken``), listed as a limit.
+   * - E3
+     - medium
+     - Release 1.1 review: the second round robin's pointer also moves on grants in which a waiting lane takes no part, so an 11-cycle pattern of three lanes keeps one kept request losing every arbitration at which its shard has a credit. The release 1.0 sentence on a refused lane's turn fails the same way.
+     - The plan states only the bound that holds (no other request of the lane is granted before the kept one) and that nothing bounds the cycles or other lanes' grants; the release 1.0 sentence is corrected.
+     - The ordering monitor's assertion in every bench run, and its figures of lost arbitrations and wait cycles.
+   * - E4
+     - medium
+     - Release 1.1 review: a held-out request is not granted even when the shard has a credit and no other lane asks, so a credit can stay unused.
+     - The plan says so. The miss phase of ``test=workload`` must stay at 4 keys per cycle or more.
+     - ``test=workload`` and the goal ``bench_miss_keys_per_cycle`` of the release 1.1 sign-off configuration.
+   * - E5
+     - low
+     - Release 1.1 review: the plan did not say where the hold-out is decided, and a decision at the lane would need a round trip across the spine in one cycle.
+     - It is decided at the crossbar as stage 1 is loaded, from the lane's request signals as they arrive and the shard's registered state (implementation plan, section Refused requests).
+     - Timing of the release 1.1 ECO database in its sign-off run.
+   * - E6
+     - low
+     - Release 1.1 review: the added state was not sized.
+     - 448 flops, against the crossbar's 1,480 (implementation plan, section Refused requests).
+     - The ECO stage's report of added cells.
 
 No requirement was eased by the review.

@@ -160,6 +160,8 @@ two new keys of one set                                     ways are claimed in 
 a fifth new key of a full set                               overflow, code 0, first 0. Not cached, looked up again at each occurrence.
 two shards reply to one lane in one cycle                   one wins by round robin, the other waits in its reply queue. Results still retire in order.
 several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane that asks again wins over every lane already granted since its refusal (implementation plan, section Request crossbar).
+a refused request and its lane's later ones to that shard   release 1.1: the refused request is granted first. The later ones are refused until it is, and it is granted whenever it is offered with a free credit, unless another lane's
+                                                            refused request is chosen in that cycle, at most seven times (implementation plan, section Refused requests). Release 1.0: the order is free.
 a clear while keys are in flight                            keys accepted before ``key_ready`` fell complete against the old dictionary. Keys accepted after the clear see an empty dictionary, so their first results have first = 1 and codes may differ from before.
 a second clear written during a clear                       taken when the first has finished, so the dictionary is cleared again
 a clear written while CONTROL.enable is 0                   performed. ``key_ready`` stays 0 afterwards because of enable.

@@ -163,9 +163,31 @@ Request crossbar
 
 Stage 1 is one register for each lane. Stage 2 is one register for each shard, and a round-robin arbiter for each shard chooses among the stage 1 requests for that shard. A shard is offered requests only while it has a credit. Each shard has 6 credits, one for each entry of its request queue. A credit is spent when the crossbar grants a request, and returned by the partition (``sreq_credit``) when the request leaves the queue for the request flop.
 
-The arbiter at each shard is fair to refused lanes. When it refuses a lane, that lane joins the shard's waiting set. While the waiting set is not empty, every other lane can be granted at most once more, and a waiting lane that asks always wins over a lane that has had its grant. A waiting lane leaves the set when it is granted, and the set of lanes granted once is cleared when the waiting set is empty. In a cycle in which no eligible lane asks, a lane that has had its grant is still granted, so a credit is never left unused (without this, the uniform miss stream fell from about 4.8 to about 4.1 keys per cycle in a cycle model of the crossbars). A refused lane is therefore granted at the latest at its first request after every other asking lane has been granted once, even though it may not ask in the cycle after its refusal.
+The arbiter at each shard is fair to refused lanes. When it refuses a lane, that lane joins the shard's waiting set. While the waiting set is not empty, a lane that has had its grant is eligible again only after it is refused and waits, and a waiting lane that asks always wins over a lane that has had its grant and is not waiting. A waiting lane leaves the set when it is granted, and the set of lanes granted once is cleared when the waiting set is empty. In a cycle in which no eligible lane asks, a lane that has had its grant is still granted, so a credit is never left unused (without this, the uniform miss stream fell from about 4.8 to about 4.1 keys per cycle in a cycle model of the crossbars). The round robin's pointer moves on every grant, including grants in which a waiting lane takes no part, and a lane that has had its grant joins the waiting set again when it is refused, so the rule gives no fixed count of grants before a refused lane's turn (release 1.1 adds the rule of the next section).
 
 A refusal returns to the lane at edge 8 with the request's PMT index and shard.
+
+Refused requests
+~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the arbiter so that the request whose refusal puts a lane into a shard's waiting set is granted there before any later request of that lane. Each shard keeps, for each waiting lane, the PMT index of that request (``wait_pmt``). Stage 1 holds two one-hot copies of each lane's request: ``target``, which the arbitration sees, and ``held_out``, which it does not. The choice is made at the crossbar as stage 1 is loaded, from the lane's request signals as they arrive and the shard's registered state, with this cycle's grant as the last term. A request is held out in these cases:
+
+- its lane waits at the shard and its PMT index is not the kept one;
+- its lane does not wait there yet but was refused there in this cycle, and its index is not the refused one;
+- the kept request of another waiting lane reaches stage 1 in the same cycle at that shard.
+
+A kept request that reaches stage 1 therefore has the shard to itself, and is granted if the shard has a credit. When several arrive together, one is chosen by a second round robin (``retry_mask``), whose pointer moves past the chosen lane when it is granted. A held-out request is refused like any other and joins the waiting set, and the lane issues it again from its PMT. The rest of the arbiter is unchanged: a waiting lane that asks wins over a lane that has had its grant and is not waiting, and a lane barred by that rule is still granted when no eligible lane asks.
+
+From a refusal that starts a wait to the grant of the kept request, no other request of the lane is granted at that shard. That is the bound of the rule. Nothing bounds the cycles or the other lanes' grants in between. Credits spent while the kept request travels back to its lane and is issued again, and the round robins' pointers, which also move on grants in which the lane takes no part, can keep a kept request waiting for several of its arrivals. Two further limits follow from the mechanism:
+
+- a request held out during a wait is refused, but once the kept request is granted nothing orders it against later requests of its lane, so it can be granted after a request that was issued after it;
+- a held-out request is not granted even when the shard has a credit and no other lane asks, so a credit can stay unused in that cycle.
+
+The lane's issue rule is unchanged: the oldest unsent PMT entry is sent, and a shard is barred in the cycle in which a refusal from it arrives. A kept entry stays valid until its reply and is issued again within a few cycles, since the younger requests for that shard that were in flight are refused within four cycles and none is issued ahead of it. A clear starts only once every lane has retired every key, so no lane waits when a sweep begins, and a core reset empties the waiting sets.
+
+The rule was chosen from cycle-accurate runs of the bench's ``test=workload`` on the RTL with each candidate, against release 1.0 (4.778 keys per cycle in the miss phase, 96 and 76 cycles of maximum latency in the miss and mixed phases). Keeping the index alone gave 4.602 keys per cycle and 79 and 94 cycles, and adding the exclusive cycle gave 4.604 and 83 and 74 cycles, with no kept request losing an arbitration at which its shard had a credit. Two others were dropped: a lane that stays barred once granted until the waiting set has no ungranted lane (4.554, 99 and 74 cycles), and waiting lanes served first with their own round robin (4.598, 101 and 83 cycles).
+
+The change is the release 1.1 ECO of the top (eco/eco1_rtl.patch). ``target`` keeps its name and now holds only the requests that the arbitration sees, so the arbitration, the credits and stage 2 keep their logic. The new registers (``held_out``, ``wait_pmt``, ``picked``, ``retry_mask``, 448 flops against the crossbar's 1,480) and the gates in front of ``target``, ``held_valid``, ``held_shard``, ``waiting`` and ``granted_once`` are added to the routed database.
 
 Reply crossbar
 ~~~~~~~~~~~~~~
@@ -276,7 +298,7 @@ Term at SS                                           ps
 ==================================================== ======
 trunk to the farthest partition pin, 413 um          265
 lead of the pins over the top's register mean        235
-latest register above the mean, half of 80 ps       40
+latest register above the mean, half of 80 ps        40
 margin for the balance tolerance and rerouting       25
 target, rounded up                                   570
 ==================================================== ======

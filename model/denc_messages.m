@@ -69,6 +69,11 @@ type
     key: Key;
   end;
 
+  Wait: record
+    waiting: boolean;
+    pmt: PmtIndex;
+  end;
+
   LaneState: record
     pmt: array[PmtIndex] of PmtEntry;
     rob: array[RobIndex] of RobEntry;
@@ -82,12 +87,12 @@ type
 
   ShardState: record
     credits: CreditCount;
-    creditReturns: CreditCount;
     queue: array[QueueIndex] of Request;
     queueCount: CreditCount;
     replies: array[ReplyIndex] of Reply;
     replyCount: ReplyCount;
     table: array[Way] of TableWord;
+    waits: array[Lane] of Wait;
   end;
 
   ClearState: enum { CLEAR_IDLE, CLEAR_DRAIN, CLEAR_SWEEP };
@@ -103,6 +108,7 @@ var
   acceptedCount: array[Lane] of InFlightCount;
   firstSeen: array[Key] of boolean;
   claimant: array[Key] of Lane;
+  firstRefused: array[Lane] of Wait;
 
 -- helpers
 
@@ -132,6 +138,25 @@ begin
   return forall l: Lane do acceptedCount[l] = 0 end;
 end;
 
+function Retrying(l: Lane): boolean;
+begin
+  return lanes[l].stage1.valid & shard.waits[l].waiting &
+         lanes[l].stage1.pmt = shard.waits[l].pmt;
+end;
+
+function HeldOut(l: Lane): boolean;
+begin
+  return lanes[l].stage1.valid & shard.waits[l].waiting &
+         lanes[l].stage1.pmt != shard.waits[l].pmt;
+end;
+
+-- a waiting lane's kept request has the shard to itself
+function Eligible(l: Lane): boolean;
+begin
+  return lanes[l].stage1.valid & !HeldOut(l) &
+         (Retrying(l) | !exists other: Lane do Retrying(other) end);
+end;
+
 procedure RobPush(l: Lane; entry: RobEntry);
 begin
   assert lanes[l].robCount < ROB_ENTRIES "rob overrun at lookup";
@@ -145,6 +170,17 @@ begin
     assert lane.refusalCount < PMT_ENTRIES "refusal queue overrun";
     lane.refusals[lane.refusalCount] := lane.stage1.pmt;
     lane.refusalCount := lane.refusalCount + 1;
+
+    -- join the waiting set
+    if !shard.waits[l].waiting then
+      shard.waits[l].waiting := true;
+      shard.waits[l].pmt := lane.stage1.pmt;
+    end;
+    if !firstRefused[l].waiting then
+      firstRefused[l].waiting := true;
+      firstRefused[l].pmt := lane.stage1.pmt;
+    end;
+
     EmptyRequest(lane.stage1);
   end;
 end;
@@ -189,6 +225,9 @@ begin
         assert !firstSeen[k] "second first occurrence of a key";
         assert claimant[k] = l "first occurrence on a lane whose request did not claim the way";
         firstSeen[k] := true;
+
+        -- nothing reads the claimant after the first occurrence, and a kept one splits states by lane
+        undefine claimant[k];
       end;
     end;
   end;
@@ -223,11 +262,13 @@ begin
 
   undefine shard;
   shard.credits := CREDITS;
-  shard.creditReturns := 0;
   shard.queueCount := 0;
   shard.replyCount := 0;
   for w: Way do
     shard.table[w].valid := false;
+  end;
+  for l: Lane do
+    shard.waits[l].waiting := false;
   end;
 
   clearState := CLEAR_IDLE;
@@ -236,6 +277,10 @@ begin
     firstSeen[k] := false;
   end;
   undefine claimant;
+  undefine firstRefused;
+  for l: Lane do
+    firstRefused[l].waiting := false;
+  end;
 end;
 
 -- key_ready is a register, so it falls one edge after the sequencer leaves idle
@@ -311,12 +356,31 @@ end;
 
 -- request issue and the request crossbar
 
-ruleset l: Lane; p: PmtIndex do
+-- the oldest unsent entry is found through its owner in the rob, which is written in
+-- allocation order
+ruleset l: Lane do
   rule "issue request"
-    lanes[l].pmt[p].valid & !lanes[l].pmt[p].issued & !lanes[l].stage1.valid
+    !lanes[l].stage1.valid &
+    exists p: PmtIndex do lanes[l].pmt[p].valid & !lanes[l].pmt[p].issued end
   ==>
+  var
+    found: boolean;
+    p: PmtIndex;
   begin
     alias lane: lanes[l] do
+      found := false;
+      for position: RobIndex do
+        if !found & position < lane.robCount then
+          if !lane.rob[position].done then
+            if lane.rob[position].owner & !lane.pmt[lane.rob[position].pmt].issued then
+              found := true;
+              p := lane.rob[position].pmt;
+            end;
+          end;
+        end;
+      end;
+      assert found "unsent pmt entry without an owner in the rob";
+
       lane.pmt[p].issued := true;
       lane.stage1.valid := true;
       lane.stage1.lane := l;
@@ -327,8 +391,9 @@ ruleset l: Lane; p: PmtIndex do
 end;
 
 -- a refused request leaves stage 1, because stage 1 is a plain register and cannot hold
-rule "refuse without credit"
-  shard.credits = 0 & exists l: Lane do lanes[l].stage1.valid end
+rule "refuse every request"
+  exists l: Lane do lanes[l].stage1.valid end &
+  (shard.credits = 0 | !exists l: Lane do Eligible(l) end)
 ==>
 begin
   for l: Lane do
@@ -338,13 +403,24 @@ begin
   end;
 end;
 
--- the winner is any requesting lane, which covers every state of the round-robin pointer and
--- of the waiting set
+-- the winner is any eligible lane, which covers every state of both round-robin pointers and
+-- of the set of lanes granted once
 ruleset winner: Lane do
   rule "arbitrate at the shard"
-    shard.credits > 0 & lanes[winner].stage1.valid
+    shard.credits > 0 & Eligible(winner)
   ==>
   begin
+    if firstRefused[winner].waiting then
+      assert lanes[winner].stage1.pmt = firstRefused[winner].pmt
+        "waiting lane granted a request other than its first refused one";
+      undefine firstRefused[winner];
+      firstRefused[winner].waiting := false;
+    end;
+    if shard.waits[winner].waiting then
+      undefine shard.waits[winner];
+      shard.waits[winner].waiting := false;
+    end;
+
     assert shard.queueCount < CREDITS "request queue overrun";
     shard.queue[shard.queueCount] := lanes[winner].stage1;
     shard.queueCount := shard.queueCount + 1;
@@ -359,16 +435,19 @@ ruleset winner: Lane do
   end;
 end;
 
+-- the lane issues nothing in the step that takes a refusal, which stands for the shard's bar in
+-- that cycle, and the refused entry is then sent again in age order
 ruleset l: Lane do
   rule "refusal returns to the lane"
     lanes[l].refusalCount > 0
   ==>
-  var p: PmtIndex;
+  var refused: PmtIndex;
   begin
     alias lane: lanes[l] do
-      p := lane.refusals[0];
-      assert lane.pmt[p].valid & lane.pmt[p].issued "refusal for an entry that is not issued";
-      lane.pmt[p].issued := false;
+      refused := lane.refusals[0];
+      assert lane.pmt[refused].valid & lane.pmt[refused].issued
+        "refusal for an entry that is not issued";
+      lane.pmt[refused].issued := false;
       for i: PmtIndex do
         if i + 1 < lane.refusalCount then
           lane.refusals[i] := lane.refusals[i + 1];
@@ -378,15 +457,6 @@ ruleset l: Lane do
       undefine lane.refusals[lane.refusalCount];
     end;
   end;
-end;
-
-rule "credit counted at the top"
-  shard.creditReturns > 0
-==>
-begin
-  assert shard.credits < CREDITS "credit returned twice";
-  shard.credits := shard.credits + 1;
-  shard.creditReturns := shard.creditReturns - 1;
 end;
 
 -- shard table
@@ -407,7 +477,12 @@ begin
   end;
   shard.queueCount := shard.queueCount - 1;
   EmptyRequest(shard.queue[shard.queueCount]);
-  shard.creditReturns := shard.creditReturns + 1;
+
+  -- the credit is counted at the top in this same step, since a refusal for want of it could as
+  -- well come before the shard takes the request. Only a request sent after this request's reply
+  -- would differ, and that reply leaves the queue two edges after the count at the earliest.
+  assert shard.credits < CREDITS "credit returned twice";
+  shard.credits := shard.credits + 1;
 
   result.lane := request.lane;
   result.pmt := request.pmt;
@@ -546,6 +621,7 @@ begin
     assert forall p: PmtIndex do !lanes[l].pmt[p].valid end "pmt entry live during the sweep";
     assert !lanes[l].stage1.valid &
            lanes[l].refusalCount = 0 "message in flight during the sweep";
+    assert !shard.waits[l].waiting "lane waiting during the sweep";
     for c: CacheIndex do
       undefine lanes[l].cache[c];
       lanes[l].cache[c].valid := false;
@@ -592,7 +668,18 @@ invariant "a pmt holds a key once"
   end end end;
 
 invariant "credits are conserved"
-  shard.credits + shard.creditReturns + shard.queueCount = CREDITS;
+  shard.credits + shard.queueCount = CREDITS;
+
+invariant "the shard keeps each lane's first refused request"
+  forall l: Lane do
+    shard.waits[l].waiting = firstRefused[l].waiting &
+    (shard.waits[l].waiting -> shard.waits[l].pmt = firstRefused[l].pmt)
+  end;
+
+invariant "a kept request stays in its lane's pmt"
+  forall l: Lane do
+    shard.waits[l].waiting -> lanes[l].pmt[shard.waits[l].pmt].valid
+  end;
 
 invariant "the rob holds every accepted key"
   forall l: Lane do

@@ -3,7 +3,12 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/model
+build=${BUILD:-build}
+case $build in
+  /*) ;;
+  *) build=$root/$build ;;
+esac
+work=$build/model
 threads=4
 limit=300
 mkdir -p "$work"
@@ -15,9 +20,9 @@ for tool in rumur cc timeout; do
   fi
 done
 
-# build and run one verifier; expect is pass or fail
+# build and run one verifier; expect is pass or fail, and a failure must name reason if given
 check() {
-  local name=$1 source=$2 expect=$3
+  local name=$1 source=$2 expect=$3 reason=${4:-}
   local log=$work/$name.log
   if ! rumur --threads $threads --colour off -o "$work/$name.c" "$source" >"$log" 2>&1; then
     echo "model: FAIL, rumur rejected $source (see $log)" >&2
@@ -52,6 +57,10 @@ check() {
   else
     if [ $status -eq 0 ] || [ -z "$errors" ]; then
       echo "model: FAIL, $name was expected to find an error (see $log)" >&2
+      return 1
+    fi
+    if [ -n "$reason" ] && ! grep -qF -- "$reason" "$log"; then
+      echo "model: FAIL, $name found an error other than '$reason' (see $log)" >&2
       return 1
     fi
     echo "model: $name failed as expected: $(grep -m1 -E 'failed|deadlock' "$log" | sed 's/^[[:space:]]*//')"
@@ -92,6 +101,13 @@ check denc_pipeline "$root/model/denc_pipeline.m" pass || status=1
 variant "$root/model/denc_messages.m" "$work/denc_messages_fault.m" \
   "NothingInFlight() & !keyReady" "NothingInFlight()" || status=1
 check denc_messages_fault "$work/denc_messages_fault.m" fail || status=1
+variant "$root/model/denc_messages.m" "$work/denc_messages_reissue_fault.m" \
+  "lane.pmt[refused].issued := false;" "" || status=1
+check denc_messages_reissue_fault "$work/denc_messages_reissue_fault.m" fail deadlock || status=1
+variant "$root/model/denc_messages.m" "$work/denc_messages_kept_fault.m" \
+  "if !shard.waits[l].waiting then" "if true then" || status=1
+check denc_messages_kept_fault "$work/denc_messages_kept_fault.m" fail \
+  "the shard keeps each lane's first refused request" || status=1
 variant "$root/model/denc_pipeline.m" "$work/denc_pipeline_fault.m" \
   "if buffer.valid & buffer.set = s then" "if false then" || status=1
 check denc_pipeline_fault "$work/denc_pipeline_fault.m" fail || status=1

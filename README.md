@@ -87,7 +87,7 @@ A layout run repeats exactly only at the same thread count, so each level's is p
 
 ## Protocol models
 
-Two Murphi models check the plan's protocols and are run by `make model` with rumur on four threads, each run under five minutes. `model/denc_messages.m` covers the requests, refusals, credits, replies and clears between two lanes and one shard, with three keys in one set of two ways, two PMT and three ROB entries, one credit and one reply slot. It checks that each key has one first occurrence, on the lane that claimed the way, that codes and overflow are correct, that results return in order, and deadlock freedom, and in a second pass at two ROB entries that every accepted key can retire. `model/denc_pipeline.m` covers one shard's table pipeline cycle by cycle at the full queue depths of six, with one set of four ways, together with one lane's cache, PMT and same-cycle reply bypass. It checks that ways are claimed once and in order, that the memory is never read and written in one cycle, that at most two inserts are unwritten during a compare, that the reply queue never overflows and that cache fills are unique. The models leave out the ingress registers and the lane stop threshold, arbiter fairness, a second table set and the table sweep. Each run also checks that its model fails on a known fault. The two counterexamples that the models found (the clear drain and the cache victim pointer) are settled in the plan.
+Two Murphi models check the plan's protocols and are run by `make model` with rumur on four threads, each run under five minutes. `model/denc_messages.m` covers the requests, refusals, credits, replies and clears between two lanes and one shard, with three keys in one set of two ways, two PMT and three ROB entries, one credit and one reply slot. It checks that each key has one first occurrence, on the lane that claimed the way, that codes and overflow are correct, that results return in order, and deadlock freedom, and in a second pass at two ROB entries that every accepted key can retire. `model/denc_pipeline.m` covers one shard's table pipeline cycle by cycle at the full queue depths of six, with one set of four ways, together with one lane's cache, PMT and same-cycle reply bypass. It checks that ways are claimed once and in order, that the memory is never read and written in one cycle, that at most two inserts are unwritten during a compare, that the reply queue never overflows and that cache fills are unique. Since release 1.1 the message model also holds the crossbar's waiting rule (implementation plan, section Refused requests): the kept index of each waiting lane, refusal of the lane's other requests, the kept request's exclusive cycle and the lane's oldest-first reissue. It checks that a waiting lane is granted nothing but its kept request and that a kept entry stays valid in its PMT, and it counts a credit in the step in which the shard takes the request. The models leave out the ingress registers and the lane stop threshold, arbiter fairness (both round robins and the set of lanes granted once), the cycle in which a refused lane is not yet waiting, more than one shard, a second table set and the table sweep. Each run also checks that its model fails on a known fault, two of them for the waiting rule (a lane that never reissues a refused entry, a kept index overwritten by a later refusal). The whole script took about 10 minutes on a loaded machine. The two counterexamples that the models found (the clear drain and the cache victim pointer) are settled in the plan.
 
 ## Documents
 
