@@ -196,6 +196,8 @@ The release run named the netlists' commit with ``LATENCY_FLAGS="--netlist-commi
 
 (exit 2; the build folder's path is shortened here). ``make check-latency-cases`` runs the same refusal on a netlist without a record and on one whose record names another netlist, and reads a record written for its netlist.
 
+To show the record on real netlists, a copy of this build was taken into a checkout of 1f5e8db (flow inputs equal to 621642c's) and its final stages were removed and rebuilt by make (``make final-shard final-top``; the partition's views were rewritten with the same content, so nothing else reran). Both final netlists came out byte for byte equal to the release run's (sha256 f37bce7f2d2840be and e0316f8a5440c9bf), each with its ``final.v.built``. ``make latency THREADS=2`` then ran with no option and wrote doc/latency.rst, which names the netlists as built at commit 1f5e8db4e834; every latency figure equals the release run's (58 minutes on a loaded machine).
+
 - Uncontended: 7 cycles for every hit and 17 for every miss, on every lane, at RTL and at gate level (bounds 7 and 18).
 - Hit phase: 8.000 keys per cycle, every key 7 cycles.
 - Miss phase: 4.778 keys per cycle; mean 33.42, P50 32, P99 59, maximum 96 cycles. The 96-cycle key is a miss on lane 4 whose request to shard 1 was refused 13 times (66 cycles) while the shard granted 48 requests of other lanes and 4 younger ones of the same lane, since the crossbar's fairness is kept per lane (README, section Open).
