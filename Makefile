@@ -211,6 +211,7 @@ check-withdrawn: $(NETLISTS)
 	scripts/check_withdrawn.sh $(sort $(NETLISTS) $(wildcard $(SHARD)/*.v $(TOP)/*.v))
 
 include scripts/sim_checks.mk scripts/sta_checks.mk scripts/views.mk scripts/latency.mk
+include scripts/eco.mk
 
 # checks of every landing, protocol models, and the sign-off command on every level
 .PHONY: test model signoff

@@ -1,0 +1,145 @@
+source flow/lib/corners.tcl
+source flow/springbok_denc/eco1_common.tcl
+
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_dont_use [concat [get_lib_cells *x1p*_ASAP7*] [get_lib_cells *xp*_ASAP7*] \
+  [get_lib_cells DFFHQx4*] [get_lib_cells ICG*]]
+
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC)
+annotate $out_dir/eco1.spef
+set columns [list routed]
+set rows [dict create]
+foreach {key value} [figures routed] {
+  dict set rows $key [list $value]
+}
+set rerouted_again {}
+
+# a repair round on the extracted wires when the first leaves a miss
+if {![clean [dict map {key row} $rows {lindex $row end}]]} {
+  set cells_before [cells]
+  set connections_before [connections]
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+  repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \
+    -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+  set eco_routed 1
+  source flow/springbok_denc/eco.tcl
+  global_connect
+  place_new_cells $cells_before
+  set rerouted_again [unroute_changed $cells_before $connections_before]
+  puts "eco1: repair round, [llength $rerouted_again] nets to route"
+  global_route -congestion_report_file $report_dir/eco1_congestion_repair.rpt
+  detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations != 0} {
+    flow_fail "$violations router violations after the repair round"
+  }
+  annotate $out_dir/eco1.spef
+  lappend columns repaired
+  foreach {key value} [figures repaired] {
+    dict lappend rows $key $value
+  }
+}
+
+fill_rows
+check_partitions $report_dir/eco1_start.txt
+
+# the database and DEF are written before extraction, which drops the
+# router's patches
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+# one extraction for both corners; the figures keep the flow's margins
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
+check_constrained
+lappend columns final
+foreach {key value} [figures final] {
+  dict lappend rows $key $value
+}
+report_clock_skew -digits 1
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} \
+  > $report_dir/final_hold_paths.rpt
+set report_stage final
+source flow/lib/report.tcl
+
+# changes against the release database
+set start [read_state $report_dir/eco1_start.txt]
+set now [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    dict set now [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+set added {}
+set resized {}
+set resized_names [dict create]
+set moved {}
+dict for {name cell} $now {
+  if {![dict exists $start $name]} {
+    lappend added "$name [lindex $cell 0]"
+  } else {
+    set before [dict get $start $name]
+    if {[lindex $before 0] ne [lindex $cell 0]} {
+      lappend resized "$name [lindex $before 0] -> [lindex $cell 0]"
+      dict set resized_names $name 1
+    }
+    if {[lrange $before 1 end] ne [lrange $cell 1 end]} {
+      lappend moved $name
+    }
+  }
+}
+set removed {}
+dict for {name cell} $start {
+  if {![dict exists $now $name]} {
+    lappend removed "$name [lindex $cell 0]"
+  }
+}
+set file [open $report_dir/eco1_rerouted.txt]
+set rerouted [lsort -unique [concat [split [string trim [read $file]] \n] $rerouted_again]]
+close $file
+
+set record [open $report_dir/eco1_changes.txt w]
+puts -nonewline $record [format "%-16s" figure]
+foreach column $columns {
+  puts -nonewline $record [format " %10s" $column]
+}
+puts $record ""
+dict for {key row} $rows {
+  puts -nonewline $record [format "%-16s" $key]
+  foreach value $row {
+    puts -nonewline $record [format " %10s" $value]
+  }
+  puts $record ""
+}
+puts $record "\npartitions"
+foreach name [lsort [dict keys $start u_shard*]] {
+  set before [dict get $start $name]
+  set after [dict get $now $name]
+  puts $record "$name [lrange $before 1 end] -> [lrange $after 1 end]\
+    [expr {$before eq $after ? {unmoved} : {MOVED}}]"
+}
+foreach {title items} [list "cells added" $added "cells removed" $removed "cells resized" $resized \
+                         "start cells moved (resized cells only)" $moved "nets rerouted" $rerouted] {
+  puts $record "\n$title [llength $items]"
+  puts $record [join [lsort $items] \n]
+}
+close $record
+puts "eco1: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
+  [llength $moved] moved, [llength $rerouted] nets rerouted"
+
+# a start cell moves only when it is resized
+foreach name $moved {
+  if {![dict exists $resized_names $name]} {
+    flow_fail "start cell $name moved without a resize"
+  }
+}

@@ -1,0 +1,114 @@
+include = "signoff/springbok_denc.limits.toml"
+design = "build/eco1/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/springbok_denc/1_synth.v"
+odb = "build/eco1/springbok_denc/final.odb"
+gds = "build/eco1/springbok_denc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/springbok_denc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/springbok_denc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "denc_shard"
+lef = "build/denc_shard/denc_shard.lef"
+gds = "build/denc_shard/final.gds"
+lib = { slow = "build/denc_shard/denc_shard_ss.lib", fast = "build/denc_shard/denc_shard_ff.lib", typical = "build/denc_shard/denc_shard_tt.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_shard*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chain stitching are added after synthesis, and the chains run through the partitions' scan pins, which the RTL joins straight to the top's scan inputs and which act only while scan_en is high"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "CONTROL is the only writable register and holds three bits, so write data above bit 2 is ignored, as the register map states"
+
+# shift keeps the functional budgets
+[[timing.port]]
+name = ["key_valid", "key_data", "key_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["code_valid", "code_value", "code_first", "code_overflow"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan chains, south edge
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# crossings between clk and pclk, named by the first register of each as the final netlist names it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.pwdata_*", "u_apb_regs.clear_request_*", "u_apb_regs.count_clear_request_*", "u_apb_regs.snapshot_request_*"]
+reason = "the enable level and the handshake requests of the register file, each through a two-flop synchronizer in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clear_ctrl.u_request_sync.capture_*", "u_counters.clear_synced_*", "u_counters.snapshot_ack_*", "core_busy_*"]
+reason = "the handshake acks and the busy level of the core, each through a two-flop synchronizer in the apb domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_INVx*"]
+reason = "the counter snapshot is held while the snapshot ack is high, and the register file loads it only once the synchronized ack has risen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+
+# the ECO changes the top's logic on release 1.0's routed database, and the
+# block keeps the place in the chip that integration has planned around
+[frozen]
+start = "build/springbok_denc/final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "pins: the pin shapes are the block's interface to the chip's routing and must not change with a change of logic; pin_order: the edge and order of the pins fix the chip's bus routing and the partitions' column order; outline: die and core stay as integration placed them, so that the ECO needs no new floorplan at the chip"
+
+# the release 1.1 ordering rule, with the order monitor bound in; not counted at a release
+[[extra_bench]]
+top = "springbok_denc_tb"
+files = ["build/eco1/src/tb/denc_tb_scoreboard.sv", "build/eco1/src/tb/springbok_denc_tb.sv", "build/eco1/src/tb/denc_order_monitor.sv", "build/eco1/src/tb/denc_credit_probe.sv", "build/eco1/src/tb/denc_order_bind.sv"]
+plusargs = ["+test=order", "+test=workload", "+test=collide"]
+
+# release 1.1: no key of a lane takes a way behind a later key of its lane (test=starve +order), and the
+# miss phase's longest wait is below release 1.0's 96 cycles
+[[goal]]
+figure = "bench_order_misplaced_keys"
+max = 0
+
+[[goal]]
+figure = "bench_workload_miss_max_latency_cycles"
+max = 95

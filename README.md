@@ -10,6 +10,8 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). It is not part of `make signoff` yet.
+
 Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes); later commits change only records and docs.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
@@ -33,7 +35,9 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The slew at partition 1's `key_data[29]` passes by 0.55 ps at SS (79.45 ps against 80) in release 1.0, as in eco-3, behind a BUFx24 that the routed ECO cannot size further. A repeater nearer the partition pin, rather than a larger driver, would give it room; the ECO does not place one, so another route can put it over.
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
-- The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold.
+- The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
+- Release 1.1's ECO stage must take the PMT index ahead of release 1.0's hold buffers and spread its 3,981 cells along the spine before it can route (runs/eco1-1.rst). Its mutants have not been run.
+- Under release 1.1 a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (implementation plan, section Refused requests; review rows E2 to E4).
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
 - Not tried: the block in a chip floorplan (orientations, origin grid, the chip grid's connection to M9), and routing over the block (doc/integration.rst).
@@ -81,6 +85,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. The netlists' commit comes from the record that the final stage writes beside each (`final.v.built`); a netlist without one stops the report, and `make check-latency-cases` shows that on its bad inputs. |
+| `make eco1`, `make signoff-eco1` | Release 1.1: the patched copy of the sources under build/eco1, the patched top's synthesis, the ECO stage on release 1.0's routed top and its sign-off run (signoff/springbok_denc_eco1.toml). In progress (runs/eco1-1.rst). |
 | `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 signoff` (release 1.0, runs/release-1.0.rst) the partition reached its GDS in 1 h 47 min and the top in 4 h 8 min, and the top's sign-off run at 12 jobs ended 4 h 45 min from the start, and the own checks 4 h 51 min from the start. A second routed ECO round, when the first leaves a miss, adds about an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
