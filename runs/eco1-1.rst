@@ -1,7 +1,7 @@
 ECO 1, first run: the release 1.1 crossbar change on release 1.0's routed top
 ==============================================================================
 
-The release 1.1 change (implementation plan, section Refused requests; eco/eco1_rtl.patch) was applied by the ECO stage of scripts/eco.mk to release 1.0's routed top (``build/springbok_denc/final.odb`` of the release build), in a working build copied from that clean build. The run used 8 threads and the scripts of commit bca154c. It reached global route and the first pass of detailed routing, which was stopped. No final database, GDS or full sign-off run exists.
+The release 1.1 change (implementation plan, section Refused requests; eco/eco1_rtl.patch) was applied by the ECO stage of scripts/eco.mk to release 1.0's routed top (``build/springbok_denc/final.odb`` of the release build), in a working build copied from that clean build. The run used 8 threads and the scripts of commit bca154c, which were changed while it ran only in ways that do not alter its databases (global route split into a stage of its own, read-only checks, a parser fix for the start-state file that only the final report reads). It reached global route and the first pass of detailed routing, which was stopped. No final database, GDS or full sign-off run exists.
 
 Edits
 -----
