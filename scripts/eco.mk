@@ -92,3 +92,13 @@ gds-eco1: $(ECO1_TOP)/final.gds
 
 signoff-eco1: gds-eco1 synth-eco1 $(ECO1)/design.json
 	signoff run signoff/springbok_denc_eco1.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/springbok_denc_eco1
+
+# the order monitor on the patched sources, and on release 1.0's RTL, which must fail it; the
+# monitor reaches into the partitions' ports, which sign-off's bench may not, so it runs here
+.PHONY: check-eco1-order check-eco1-order-cases
+
+check-eco1-order: $(ECO1)/src.done
+	scripts/order_monitor.sh $(ECO1)/order_monitor $(ECO1)/src/rtl $(ECO1)/src/tb pass
+
+check-eco1-order-cases: $(ECO1)/src.done
+	scripts/order_monitor.sh $(ECO1)/order_monitor_release_1.0 rtl $(ECO1)/src/tb fail

@@ -97,12 +97,6 @@ start = "build/springbok_denc/final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "pins: the pin shapes are the block's interface to the chip's routing and must not change with a change of logic; pin_order: the edge and order of the pins fix the chip's bus routing and the partitions' column order; outline: die and core stay as integration placed them, so that the ECO needs no new floorplan at the chip"
 
-# the release 1.1 ordering rule, with the order monitor bound in; not counted at a release
-[[extra_bench]]
-top = "springbok_denc_tb"
-files = ["build/eco1/src/tb/denc_tb_scoreboard.sv", "build/eco1/src/tb/springbok_denc_tb.sv", "build/eco1/src/tb/denc_order_monitor.sv", "build/eco1/src/tb/denc_credit_probe.sv", "build/eco1/src/tb/denc_order_bind.sv"]
-plusargs = ["+test=order", "+test=workload", "+test=collide"]
-
 # release 1.1: no key of a lane takes a way behind a later key of its lane (test=starve +order), and the
 # miss phase's longest wait is below release 1.0's 96 cycles
 [[goal]]
