@@ -100,8 +100,53 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco1: patch of [llength $patch_cells] cells, [llength $patch_inputs] inputs, [llength $patch_outputs] outputs"
 
+# A D net can lie behind the release's hold buffers, which are sized for
+# one load, so each input is taken from the net ahead of its buffers and
+# inverter pairs. A single inverter stays, since it changes the polarity.
+proc buffering_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] || [string match HB* $master]} {
+    return buffer
+  } elseif {[string match INV* $master]} {
+    return inverter
+  }
+  return ""
+}
+
+proc driving_net {net} {
+  while {[$net getBTermCount] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set kind [buffering_cell $inst]
+    if {$kind eq ""} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    if {$kind eq "inverter"} {
+      set first [$input getFirstOutput]
+      if {[$input getBTermCount] > 0 || $first eq "NULL" ||
+          [buffering_cell [$first getInst]] ne "inverter"} {
+        break
+      }
+      set input [[[$first getInst] findITerm A] getNet]
+      if {$input eq "NULL"} {
+        break
+      }
+    }
+    set net $input
+  }
+  return $net
+}
+
 # inputs read existing nets, outputs become the changed flops' new D nets
 set nets [dict create]
+set moved_taps 0
 set new_d_pins {}
 foreach port $patch_inputs {
   if {$port eq "clk"} {
@@ -114,8 +159,14 @@ foreach port $patch_inputs {
   if {$register eq ""} {
     flow_fail "patch input $port on no register"
   }
-  dict set nets $port [register_net $register [expr {[string match *_qn $name] ? "QN" : "D"}]]
+  set net [register_net $register [expr {[string match *_qn $name] ? "QN" : "D"}]]
+  set source [driving_net $net]
+  if {$source ne $net} {
+    incr moved_taps
+  }
+  dict set nets $port $source
 }
+puts "eco1: $moved_taps inputs taken ahead of buffers or inverter pairs"
 foreach port $patch_outputs {
   lassign [port_register $port] register name
   if {$register eq ""} {
@@ -158,13 +209,72 @@ foreach cell $patch_cells {
   }
   lappend added $inst
 }
+set old_d_nets {}
 foreach {iterm net} $new_d_pins {
+  lappend old_d_nets [[$iterm getNet] getName]
   $iterm disconnect
   $iterm connect $net
 }
+
+# buffers and inverters left without a load go, and those ahead of them in
+# turn; hold repair puts back what the changed flops need
+set removed 0
+while {$old_d_nets ne {}} {
+  set old_d_nets [lassign $old_d_nets name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getBTermCount] > 0} {
+    continue
+  }
+  set driver {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq {} || [buffering_cell [$driver getInst]] eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend old_d_nets [$input getName]
+  }
+}
+
+# The tapped nets keep extracted values that know none of the new loads, and
+# the repairs trusted them (a partition output with 22 loads was left
+# unbuffered at 244 ps of slew). Each moves to a new net, which the
+# estimator then takes as unrouted.
+set tapped {}
+foreach port $patch_inputs {
+  if {[dict exists $nets $port]} {
+    lappend tapped [[dict get $nets $port] getName]
+  }
+}
+set count 0
+foreach name [lsort -unique $tapped] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getBTermCount] > 0} {
+    continue
+  }
+  set fresh [odb::dbNet_create $block "u_request_xbar/eco1_tap_[incr count]"]
+  $fresh setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+}
 global_connect
+puts "eco1: $count tapped nets moved to new nets"
 puts "eco1: [llength $added] cells added, [llength $new_flops] of them flops,\
-  [expr {[llength $new_d_pins] / 2}] D pins moved to new nets"
+  [expr {[llength $new_d_pins] / 2}] D pins moved to new nets, $removed unloaded buffers removed"
 
 # each new cell starts at the centre of the cells that it connects to, the
 # new flops and the cells that only reach them after the others; nets of
@@ -219,6 +329,23 @@ if {[dict size $placed] < [llength $added]} {
 }
 dict for {inst location} $placed {
   $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+# Placed at those centres alone, the new cells filled one stretch of the
+# spine (runs/eco1-1.rst), so the global placer spreads them from there with
+# every start cell locked. Routability mode was left off because its
+# inflation rounds, judged on the whole block's congestion, took 10 minutes
+# without an end.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_added $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density 0.5 -pad_left 1 -pad_right 1
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
@@ -281,6 +408,13 @@ proc attach_clock {flop} {
 }
 
 place_new_cells $cells_before
+set moved [lmap inst $locked {
+  expr {[lrange [dict get $cells_before [$inst getName]] 1 2] ne [$inst getLocation]}
+}]
+if {[tcl::mathop::+ {*}$moved] > 0} {
+  flow_fail "[tcl::mathop::+ {*}$moved] start cells moved in the placement of the new cells"
+}
+
 set distances [lsort -real [lmap flop $new_flops {attach_clock $flop}]]
 puts "eco1: new flops up to [lindex $distances end] um from their leaf buffers,\
   median [lindex $distances [expr {[llength $distances] / 2}]] um"
@@ -346,6 +480,8 @@ place_new_cells $cells_before
 figures placed
 
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco1_placed_electrical.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} \
+  > $report_dir/eco1_placed_setup.rpt
 
 set rerouted [unroute_changed $cells_before $connections_before]
 set file [open $report_dir/eco1_rerouted.txt w]

@@ -10,7 +10,7 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
-Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). It is not part of `make signoff` yet.
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). With its inputs taken ahead of release 1.0's hold buffers and its cells spread, global route has no overflow and misses setup by 177.7 ps on the crossbar's reset net (runs/eco1-2.rst). It is not part of `make signoff` yet.
 
 Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes); later commits change only records and docs.
 
@@ -36,7 +36,7 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
-- Release 1.1's ECO stage must take the PMT index ahead of release 1.0's hold buffers and spread its 3,981 cells along the spine before it can route (runs/eco1-1.rst). Its mutants have not been run.
+- Release 1.1's ECO stage misses setup by 177.7 ps at global route, from the crossbar's reset net without a buffer tree for the patch's loads, and has not been routed or signed off (runs/eco1-2.rst). The patched RTL's mutants pass in the ECO configuration (`--only` run).
 - Under release 1.1 a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (implementation plan, section Refused requests; review rows E2 to E4).
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
