@@ -1,7 +1,7 @@
 ECO 1, second iteration: taps ahead of the hold buffers, new nets, spread cells
 ===============================================================================
 
-Two more runs of the release 1.1 ECO stage went to global route on release 1.0's routed top, with the fixes that runs/eco1-1.rst named, in the same working build and at 8 threads. Run 3 is the scripts of the commit that adds this record.
+Two more runs of the release 1.1 ECO stage went to global route on release 1.0's routed top, with the fixes that runs/eco1-1.rst named, in the same working build and at 8 threads. Run 3 is the scripts of commit acbff6e.
 
 The stage now takes each input of the patch ahead of release 1.0's buffers and inverter pairs (36 inputs, the lanes' PMT index among them, now straight off the partitions' ``lreq_pmt`` pins), and removes the four buffers left without a load; hold repair put back 63 hold buffers. It moves the 545 tapped nets onto new nets, because their extracted values did not include the new loads: in run 2 ``u_shard3/lreq_pmt[1]`` drove 22 loads at 244 ps of slew while the placement stage read +14.7 ps, and global route read -412.3 ps. It then spreads the new cells with the global placer (density 0.5, one site of padding each side) with every start cell locked, and stops if a start cell moved. Global routing gets 20 overflow iterations.
 
