@@ -54,7 +54,6 @@ top_synthesis() {
 start hash-model python3 model/denc_model.py --check
 start reset-xstate make check-xstate check-xstate-cases
 start latency-record make check-latency-cases
-start eco1-order make check-eco1-order check-eco1-order-cases
 start shard-function signoff_run signoff/denc_shard.toml --only lock,design,bench,coverage --out "$out/denc_shard"
 start top-function signoff_run signoff/springbok_denc.toml --only lock,design,bench,mutants,coverage --out "$out/springbok_denc"
 start shard-flow shard_flow

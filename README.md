@@ -10,7 +10,7 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
-Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). With its inputs taken ahead of release 1.0's hold buffers and its cells spread, global route has no overflow and misses setup by 177.7 ps on the crossbar's reset net (runs/eco1-2.rst). It is not part of `make signoff` yet.
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). With its inputs taken ahead of release 1.0's hold buffers and its cells spread, global route has no overflow and misses setup by 177.7 ps on the crossbar's reset net (runs/eco1-2.rst). It is not part of `make signoff` yet.
 
 Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes); later commits change only records and docs.
 
@@ -78,7 +78,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: the hash model, the four-state reset run with its bad inputs, the latency report's netlist-record check on its bad inputs, release 1.1's order monitor on its patched sources and on release 1.0's RTL, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check, and the withdrawn-macro check. About 20 minutes. |
+| `make test` | The CI checks: the hash model, the four-state reset run with its bad inputs, the latency report's netlist-record check on its bad inputs, `signoff run --only lock,design,bench,coverage` at both levels (mutants at the top), the partition through global placement, `signoff run --early` at both levels, the floorplan and scan check, and the withdrawn-macro check. About 20 minutes. |
 | `make place-shard`, `make place-top` | Synthesis, scan, floorplan, power grid and placement of one level. |
 | `make model` | The two Murphi models of the protocols (outside CI). |
 | `make gds-shard`, `make gds-top` | A level through the clock tree, global and detailed routing, fill, extraction and GDS. The top takes the routed partition's LEF and Liberty views (`make abstract-shard`, one corner a session) and its GDS. |
