@@ -234,8 +234,10 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: own-checks signoff-shard signoff-top
 
+# Release 1.1's ECO (scripts/eco.mk) starts from the top's routed database, and its
+# sign-off run and own checks follow it.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-shard signoff-top own-checks
+	$(MAKE) --no-print-directory -k signoff-shard signoff-top own-checks signoff-eco1 own-checks-eco1
 
 own-checks: gds-shard gds-top
 	@status=0; \

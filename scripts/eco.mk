@@ -63,10 +63,13 @@ $(ECO1_TOP)/1_placed.odb: $(ECO1_COMMON) \
 	  SDC=$(SDC_springbok_denc) REGISTERS=$(ECO1_TOP)/registers.tsv PATCH=$(ECO1_TOP)/eco1_patch.v \
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1.tcl |& tee $(ECO1_TOP)/logs/1_placed.log
 
-# global route, and timing on its estimate
+# global route, timing on its estimate and a repair round on it
 $(ECO1_TOP)/1_eco.odb: $(ECO1_COMMON) \
-    $(call hashed,$(ECO1_TOP)/1_placed.odb flow/springbok_denc/eco1_groute.tcl $(SDC_springbok_denc))
-	BLOCK=springbok_denc OUT_DIR=$(ECO1_TOP) IN_DB=$(ECO1_TOP)/1_placed.odb SDC=$(SDC_springbok_denc) \
+    $(call hashed,$(ECO1_TOP)/1_placed.odb $(TOP)/final.spef flow/springbok_denc/eco1_groute.tcl \
+      flow/springbok_denc/eco1_merge_spef.py \
+      flow/springbok_denc/eco.tcl $(SDC_springbok_denc))
+	BLOCK=springbok_denc OUT_DIR=$(ECO1_TOP) IN_DB=$(ECO1_TOP)/1_placed.odb SPEF=$(TOP)/final.spef \
+	  SDC=$(SDC_springbok_denc) \
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1_groute.tcl |& tee $(ECO1_TOP)/logs/1_eco.log
 
 # detailed route of the nets without wires
@@ -75,7 +78,8 @@ $(ECO1_TOP)/2_route.odb: $(ECO1_COMMON) $(call hashed,$(ECO1_TOP)/1_eco.odb flow
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1_route.tcl |& tee $(ECO1_TOP)/logs/2_route.log
 
 # extracted timing, a repair round where it misses, fill and the record
-$(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef &: $(ECO1_COMMON) \
+$(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef \
+    $(ECO1_TOP)/final.png $(ECO1_TOP)/eco1_region.png &: $(ECO1_COMMON) \
     $(call hashed,$(ECO1_TOP)/2_route.odb flow/springbok_denc/eco1_final.tcl flow/springbok_denc/eco.tcl \
       flow/lib/report.tcl $(SDC_springbok_denc))
 	BLOCK=springbok_denc OUT_DIR=$(ECO1_TOP) IN_DB=$(ECO1_TOP)/2_route.odb SDC=$(SDC_springbok_denc) \
@@ -102,3 +106,28 @@ check-eco1-order: $(ECO1)/src.done
 
 check-eco1-order-cases: $(ECO1)/src.done
 	scripts/order_monitor.sh $(ECO1)/order_monitor_release_1.0 rtl $(ECO1)/src/tb fail
+
+# the own checks on the ECO's database and netlists, each in folders of its own: the
+# floorplan against the release's, scan flush and flat timing of the ECO's netlist, the
+# threshold-voltage share, the clock tree, the reset run of the patched RTL and the
+# withdrawn macro in every netlist
+.PHONY: own-checks-eco1 check-floorplan-eco1
+
+ECO1_CHECK_VARS = TOP_NETLIST=$(ECO1_TOP)/final.v TOP_SPEF=$(ECO1_TOP)/final.spef TOP_DB=$(ECO1_TOP)/final.odb \
+  SCAN_TOP_NETLIST=$(ECO1_TOP)/final.v XSTATE_RTL="$(ECO1_RTL)" \
+  NETLISTS="$(SHARD)/1_synth.v $(ECO1_TOP)/1_synth.v $(ECO1_TOP)/eco1_patch.v $(ECO1_TOP)/final.v" \
+  VT_NETLISTS="$(SHARD)/final.v $(ECO1_TOP)/final.v" \
+  STA_CHECKS=$(BUILD)/stachecks-eco1 SIMCHECKS=$(BUILD)/simchecks-eco1
+ECO1_OWN_CHECKS := check-floorplan-eco1 check-withdrawn check-scan-top check-xstate check-flat-timing \
+  check-vt check-clock-tree
+
+own-checks-eco1: gds-eco1 synth-eco1
+	@status=0; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) || { echo "own-checks-eco1: $$check FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+check-floorplan-eco1: $(TOP)/3_floorplan.odb $(ECO1_TOP)/final.odb
+	BLOCK=springbok_denc FLOORPLAN_DB=$(TOP)/3_floorplan.odb CHECK_DB=$(ECO1_TOP)/final.odb \
+	  $(call OPENROAD,springbok_denc) scripts/check_floorplan.tcl

@@ -2,23 +2,39 @@
 LATENCY := $(BUILD)/latency
 
 LATENCY_SHARD_NETLIST ?= $(SHARD)/final.v
-LATENCY_TOP_NETLIST ?= $(TOP)/final.v
+LATENCY_TOP_NETLIST ?= $(ECO1_TOP)/final.v
 
 LATENCY_FLAGS ?=
 
-.PHONY: latency check-latency-cases
+# eco.mk is read after this file, and a prerequisite is expanded as it is read,
+# so its $(ECO1)/design.json is spelled out here
+LATENCY_DESIGN := $(BUILD)/eco1/design.json
+
+.PHONY: latency latency-1.0 check-latency-cases
 
 # like the scan checks, this reads the netlists and the kit as they stand and
 # fails when one is missing, so that it never starts a flow stage. The commit
 # that built the netlists comes from the record that the final stage writes
-# beside each (final.v.built); a netlist without one stops the report
-latency:
-	scripts/latency_report.py --work $(LATENCY) --shard-netlist $(LATENCY_SHARD_NETLIST) \
-	  --top-netlist $(LATENCY_TOP_NETLIST) --kit $(KIT_DIR) --doc doc/latency.rst $(LATENCY_FLAGS)
+# beside each (final.v.built); a netlist without one stops the report.
+# Release 1.1 runs the patched sources of eco.mk and its ECO top, and its
+# report sets release 1.0's figures beside its own
+latency: $(LATENCY_DESIGN)
+	scripts/latency_report.py --work $(LATENCY) --design $(LATENCY_DESIGN) $(addprefix --patch ,$(ECO1_PATCHES)) \
+	  --shard-netlist $(LATENCY_SHARD_NETLIST) --top-netlist $(LATENCY_TOP_NETLIST) --kit $(KIT_DIR) \
+	  --baseline doc/latency-1.0.rst --doc doc/latency.rst $(LATENCY_FLAGS)
+
+# release 1.0 on the checkout's own sources and the release's top
+LATENCY_1_0 := $(BUILD)/latency-1.0
+
+latency-1.0:
+	scripts/latency_report.py --work $(LATENCY_1_0) --shard-netlist $(LATENCY_SHARD_NETLIST) \
+	  --top-netlist $(TOP)/final.v --kit $(KIT_DIR) --doc doc/latency-1.0.rst $(LATENCY_FLAGS)
 
 # the netlists' build record on bad inputs: a netlist without a record and one
 # whose record names another netlist must each stop the report, and the same
-# netlist with a record written for it must be read
+# netlist with a record written for it must be read. A baseline report with a
+# figure cut off must stop it too, before it copies or builds anything. Its
+# one-second timeout keeps a build short, should the baseline ever be read later
 LATENCY_CASES := $(BUILD)/latency_cases
 
 check-latency-cases:
@@ -33,5 +49,12 @@ check-latency-cases:
 	  if [ $$status -ne 2 ] || ! grep -q "LATENCY ERROR" $(LATENCY_CASES)/$$dir.log; then \
 	    echo "check-latency-cases: the $$dir record was not refused"; exit 1; fi; \
 	done
+	scripts/latency_report.py --work $(LATENCY_CASES)/cut --shard-netlist $(LATENCY_CASES)/good/final.v \
+	  --top-netlist $(LATENCY_CASES)/good/final.v --timeout 1 --baseline tests/cases/latency_baseline_cut.rst \
+	  --doc $(LATENCY_CASES)/cut.rst >$(LATENCY_CASES)/cut.log 2>&1; status=$$?; \
+	tail -n 1 $(LATENCY_CASES)/cut.log; \
+	if [ $$status -ne 2 ] || ! grep -q "LATENCY ERROR: Broken: baseline tests/cases/latency_baseline_cut.rst" \
+	    $(LATENCY_CASES)/cut.log || [ -e $(LATENCY_CASES)/cut ] || [ -e $(LATENCY_CASES)/cut.rst ]; then \
+	  echo "check-latency-cases: the cut baseline was not refused before the runs"; exit 1; fi
 	scripts/latency_report.py --record-only --work $(LATENCY_CASES)/work --shard-netlist $(LATENCY_CASES)/good/final.v \
-	  --top-netlist $(LATENCY_CASES)/good/final.v
+	  --top-netlist $(LATENCY_CASES)/good/final.v --baseline doc/latency-1.0.rst

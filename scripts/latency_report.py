@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import filecmp
 import hashlib
 import json
 import math
@@ -119,16 +120,32 @@ def checkout_state():
             "tb_changed": sorted(p for p in changed if p.startswith("tb/"))}
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest
+
+
+def patch_state(paths):
+    patches = []
+    for path in paths:
+        status = git("status", "--porcelain", "--untracked-files=all", "--", path)
+        if status is None:
+            raise Broken(f"git status failed for {path}")
+        state = "same" if not status else ("not committed" if status.startswith("??") else "changed")
+        patches.append({"path": path, "sha256": sha256(path).hexdigest()[:16], "state": state})
+    return patches
+
+
 def netlist_state(path):
     """The netlist's digest and the commit that built it, from the record that the
     flow's final stage writes beside it (scripts/built_by.sh). A netlist without a
     record, or whose record names another digest, stops the report."""
     if not os.path.isfile(path):
         raise Broken(f"{path} does not exist")
-    digest = hashlib.sha256()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            digest.update(block)
+    digest = sha256(path)
     record_path = path + ".built"
     if not os.path.isfile(record_path):
         raise Broken(f"{path} has no build record ({record_path}, written by scripts/built_by.sh in the flow's "
@@ -167,9 +184,22 @@ def netlist_source(shard, top):
 
 
 # builds
-def design():
-    with open(os.path.join(ROOT, "design.json")) as source:
+def design(path):
+    with open(path) as source:
         return json.load(source)
+
+
+def source_root(spec):
+    """The folder that holds the design's rtl/ and tb/, empty for the checkout's own."""
+    roots = set()
+    for path in spec["files"] + spec["bench"]["files"]:
+        match = re.fullmatch(r"(.*/)?(rtl|tb)/[^/]+", path)
+        if match is None:
+            raise Broken(f"{path} lies in no rtl/ or tb/ folder")
+        roots.add(match.group(1) or "")
+    if len(roots) != 1:
+        raise Broken(f"the design's sources lie in more than one tree: {', '.join(sorted(roots))}")
+    return roots.pop()
 
 
 def write_bind(path):
@@ -186,13 +216,40 @@ def write_bind(path):
 
 
 # other work goes on in the same tree, so both levels build from one copy of the sources
-def snapshot(work):
-    spec = design()
+def snapshot(work, design_path, patches):
+    spec = design(design_path)
+    root = source_root(spec)
+    if bool(root) != bool(patches):
+        raise Broken(f"{design_path} names sources in {root or 'rtl/ and tb/'}, but "
+                     + ("no patch was given (--patch)" if root else "patches were given"))
+    rtl = [path[len(root):] for path in spec["files"]]
+    bench = [path[len(root):] for path in spec["bench"]["files"]]
     copies = os.path.join(work, "sources")
-    for path in spec["files"] + spec["bench"]["files"] + [CLOCK_GATE_MODEL, MACRO_MODEL, MONITOR]:
-        os.makedirs(os.path.dirname(os.path.join(copies, path)), exist_ok=True)
-        shutil.copy2(os.path.join(ROOT, path), os.path.join(copies, path))
-    return {"root": copies, "rtl": spec["files"], "bench": spec["bench"]["files"]}
+    for name in rtl + bench + [MACRO_MODEL, MONITOR, CLOCK_GATE_MODEL]:
+        os.makedirs(os.path.dirname(os.path.join(copies, name)), exist_ok=True)
+        tree = "" if name == CLOCK_GATE_MODEL else root
+        shutil.copy2(os.path.join(ROOT, tree + name), os.path.join(copies, name))
+    if patches:
+        check_patched(work, copies, root, rtl + bench + [MACRO_MODEL, MONITOR], patches)
+    return {"root": copies, "rtl": rtl, "bench": bench, "tree": root.rstrip("/")}
+
+
+# the report names the patches, so the patched tree must be exactly rtl/ and tb/ with them applied
+def check_patched(work, copies, root, names, patches):
+    base = os.path.join(work, "patched")
+    shutil.rmtree(base, ignore_errors=True)
+    os.makedirs(base)
+    for folder in ("rtl", "tb"):
+        shutil.copytree(folder, os.path.join(base, folder))
+    shutil.copy2("design.json", base)
+    for patch in patches:
+        run(["patch", "-p1", "--no-backup-if-mismatch", "-d", base, "-i", os.path.abspath(patch)],
+            os.path.join(work, os.path.basename(patch) + ".log"), 60)
+    for name in names:
+        if not os.path.isfile(os.path.join(base, name)):
+            raise Broken(f"{root}{name} has no counterpart in rtl/ and tb/ with {', '.join(patches)} applied")
+        if not filecmp.cmp(os.path.join(copies, name), os.path.join(base, name), shallow=False):
+            raise Broken(f"{root}{name} differs from {name} with {', '.join(patches)} applied, so {root} is stale")
 
 
 def verilate(work, sources, copies, threads, timeout):
@@ -744,7 +801,89 @@ def phase_section(results, name):
     return out
 
 
-def write_doc(path, command, state, results):
+# baseline figures, read back from the tables of an earlier report of this script
+LEVELS = (("RTL", "RTL"), ("Gate level", "gate level"))
+LATENCY_HEADER = ["Lane", "Keys", "Min", "Mean", "P50", "P99", "Max"]
+
+
+def read_baseline(path):
+    with open(path) as source:
+        text = source.read()
+    match = re.search(r"in a working tree at commit ([0-9a-f]{12}), (with|without) uncommitted changes", text)
+    if match is None:
+        raise Broken(f"baseline {path}: no commit in its section Runs")
+    baseline = {"path": path, "commit": match.group(1), "dirty": match.group(2) == "with", "phases": {}}
+    for name, _ in PHASES:
+        heading = f"{name.capitalize()} phase"
+        section = re.search(rf"^{heading}\n~+\n(.*?)(?=^\S[^\n]*\n[-~]+\n|\Z)", text, re.M | re.S)
+        if section is None:
+            raise Broken(f"baseline {path}: no section {heading}")
+        baseline["phases"][name] = baseline_phase(f"baseline {path}, {heading.lower()}", section.group(1))
+    return baseline
+
+
+def baseline_phase(where, text):
+    lines = text.splitlines()
+    figures = {}
+    for label, short in LEVELS:
+        if re.search(rf"^{label} +missing ", text, re.M):
+            figures[short] = None
+            continue
+        if f"At {short} every key of the phase is accepted and returned at the same edges as in the RTL run" in text:
+            if figures.get("RTL") is None:
+                raise Broken(f"{where}: {short} refers to RTL figures that the phase does not give")
+            figures[short] = figures["RTL"]
+            continue
+        start = [number for number, line in enumerate(lines) if line.startswith(f"Latency in cycles at {short},")]
+        if len(start) != 1:
+            raise Broken(f"{where}: no latency table at {short}")
+        table_lines = lines[start[0] + 2:]
+        rule = re.compile(r"=+( =+)*$")
+        if len(table_lines) < 4 or not rule.match(table_lines[0]) or table_lines[1].split() != LATENCY_HEADER:
+            raise Broken(f"{where}: the latency table at {short} does not open with the columns "
+                         f"{', '.join(LATENCY_HEADER)}")
+        body = []
+        for line in table_lines[3:]:
+            if rule.match(line):
+                break
+            body.append(line.split())
+        rows = [cells for cells in body if cells[:1] == ["all"]]
+        if len(rows) != 1 or len(rows[0]) != len(LATENCY_HEADER):
+            raise Broken(f"{where}: the latency table at {short} has no complete row all")
+        cells = rows[0]
+        try:
+            figures[short] = {"count": int(cells[1].replace(",", "")), "p99": int(cells[5]), "max": int(cells[6])}
+        except ValueError:
+            raise Broken(f"{where}: unreadable figure in the row all at {short}: {' '.join(cells)}")
+    return figures
+
+
+def baseline_section(baseline, results):
+    lines = ["Baseline", "--------", ""]
+    dirty = "with uncommitted changes" if baseline["dirty"] else "without uncommitted changes"
+    lines.append(f"The table below sets the figures of {baseline['path']} (before) beside this report's (now). "
+                 f"That report was written by this script in a working tree at commit {baseline['commit']}, "
+                 f"{dirty}, as its section Runs states. Keys, P99 and Max are those of the row ``all`` of each "
+                 f"phase's latency table, in cycles. Where a report found every key of a phase at the same edges "
+                 f"in both runs, its gate-level figures are the RTL's.")
+    lines.append("")
+    rows = []
+    for name, _ in PHASES:
+        for level in results:
+            before = baseline["phases"][name][level["short"]]
+            phase = level["phases"].get(name)
+            after = distribution([key.latency for key in phase["keys"]]) if phase else None
+            row = [name.capitalize(), level["label"]]
+            for figure in ("count", "p99", "max"):
+                row += [fmt(before[figure]) if before else "missing", fmt(after[figure]) if after else "missing"]
+            rows.append(row)
+    lines.append(table(["Phase", "Design", "Keys before", "Keys now", "P99 before", "P99 now", "Max before",
+                        "Max now"], rows))
+    lines.append("")
+    return lines
+
+
+def write_doc(path, command, state, results, baseline):
     lines = []
     title = "Springbok-DENC latency"
     lines += [title, "=" * len(title), ""]
@@ -763,13 +902,27 @@ def write_doc(path, command, state, results):
     lines += ["Runs", "----", ""]
     dirty = "with uncommitted changes" if state["dirty"] else "without uncommitted changes"
     changed = state["rtl_changed"] + state["tb_changed"]
-    lines.append(f"The runs were made with ``{command}`` in a working tree at commit {state['commit'][:12]}, "
-                 f"{dirty}."
-                 + (f" Under rtl/ and tb/ these files differ from it: {', '.join(changed)}." if changed else "")
-                 + " The RTL, the bench and the monitor were copied from that tree when the script started, and "
-                 "both designs were built from the copy. The bench's files are used as they stand, the monitor is "
-                 "added by a bind statement, and every run must end with BENCH PASS.")
+    text = f"The runs were made with ``{command}`` in a working tree at commit {state['commit'][:12]}, {dirty}."
+    tree = state["tree"]
+    if state["patches"]:
+        text += (f" The RTL and the bench are those of {state['design']}, in {tree}, which holds the tree's rtl/ "
+                 f"and tb/ with the patches below applied.")
+    if changed:
+        text += f" Under rtl/ and tb/ these files differ from {'the commit' if tree else 'it'}: {', '.join(changed)}."
+    if state["patches"]:
+        text += (f" The script applied the patches again to its own copy of rtl/ and tb/ and found every file that "
+                 f"it builds as in {tree}. The RTL, the bench and the monitor were copied from {tree} when the "
+                 f"script started, and both designs were built from the copy.")
+    else:
+        text += (" The RTL, the bench and the monitor were copied from that tree when the script started, and "
+                 "both designs were built from the copy.")
+    lines.append(text + " The bench's files are used as they stand, the monitor is added by a bind statement, and "
+                 "every run must end with BENCH PASS.")
     lines.append("")
+    if state["patches"]:
+        rows = [[patch["path"], patch["sha256"], patch["state"]] for patch in state["patches"]]
+        lines.append(table(["Patch", "sha256", "Against the commit"], rows))
+        lines.append("")
     rows = []
     for level in results:
         for test in TESTS:
@@ -868,6 +1021,9 @@ def write_doc(path, command, state, results):
         lines += [heading, "~" * len(heading), ""]
         lines += phase_section(results, name)
 
+    if baseline:
+        lines += baseline_section(baseline, results)
+
     with open(path, "w") as out:
         out.write("\n".join(lines).rstrip() + "\n")
 
@@ -927,12 +1083,16 @@ def main():
     parser.add_argument("--shard-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--record-only", action="store_true",
-                        help="read the netlists' build records and stop, without a simulation")
+                        help="read the baseline and the netlists' build records and stop, without a simulation")
     parser.add_argument("--kit", default=os.environ.get("KIT_DIR", "build/kit/asap7"))
     parser.add_argument("--doc", default="doc/latency.rst")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     parser.add_argument("--timeout", type=int, default=2400)
     parser.add_argument("--skip-gate", action="store_true", help="write the gate-level figures as missing")
+    parser.add_argument("--design", default="design.json", help="design description of the RTL and bench to run")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="a patch that made the design's sources from rtl/ and tb/, once for each")
+    parser.add_argument("--baseline", help="an earlier report of this script to set beside the new figures")
     args = parser.parse_args()
     threads = max(1, min(args.threads, 4))
     os.chdir(ROOT)
@@ -940,15 +1100,27 @@ def main():
     command = " ".join([os.path.relpath(sys.argv[0], ROOT)] + sys.argv[1:])
 
     try:
+        # a baseline that can't be read stops the report before anything is built
+        baseline = read_baseline(args.baseline) if args.baseline else None
         shard = netlist_state(args.shard_netlist)
         top = netlist_state(args.top_netlist)
         source = netlist_source(shard, top)
         if args.record_only:
             print(f"latency: the final netlists were {source}")
+            if baseline:
+                log(f"baseline {baseline['path']}, commit {baseline['commit']}:")
+                for name, _ in PHASES:
+                    for short, figures in baseline["phases"][name].items():
+                        text = ("missing" if figures is None else
+                                f"{figures['count']:,} keys, P99 {figures['p99']}, max {figures['max']}")
+                        log(f"  {name} phase at {short}: {text}")
             return 0
         os.makedirs(args.work, exist_ok=True)
         state = checkout_state()
-        copies = snapshot(args.work)
+        state["design"] = args.design
+        state["patches"] = patch_state(args.patch)
+        copies = snapshot(args.work, args.design, args.patch)
+        state["tree"] = copies["tree"]
         hasher = Hasher()
         if not args.skip_gate and not os.path.isdir(args.kit):
             raise Broken(f"no kit at {args.kit} (run make kit)")
@@ -956,8 +1128,10 @@ def main():
         rtl = {"label": "RTL", "short": "RTL", "runs": {}, "missing": {}}
         rtl_work = os.path.join(args.work, "rtl")
         built = build_rtl(rtl_work, copies, threads, args.timeout)
-        rtl["description"] = (f"the RTL of design.json with the kit's clock gate model ({CLOCK_GATE_MODEL}) and the "
-                              f"macro model ({MACRO_MODEL}), in the working tree above; Verilator build {built:.0f} s.")
+        macro = os.path.join(copies["tree"], MACRO_MODEL)
+        where = f"in {copies['tree']}" if copies["tree"] else "in the working tree above"
+        rtl["description"] = (f"the RTL of {args.design} with the kit's clock gate model ({CLOCK_GATE_MODEL}) and "
+                              f"the macro model ({macro}), {where}; Verilator build {built:.0f} s.")
         for test in TESTS:
             rtl["runs"][test] = simulate(rtl_work, test, args.timeout)
             log(f"RTL test={test}: {rtl['runs'][test]['seconds']:.0f} s")
@@ -966,7 +1140,7 @@ def main():
         gate["description"] = (f"the final netlists {source}, {top['path']} (sha256 {top['sha256']}, written "
                                f"{top['date']} UTC) and {shard['path']} (sha256 {shard['sha256']}, written "
                                f"{shard['date']} UTC), with cell models read from the kit's TT Liberty, the clock "
-                               f"gate model of the scan check and the macro model ({MACRO_MODEL}), without delays")
+                               f"gate model of the scan check and the macro model ({macro}), without delays")
         if args.skip_gate:
             for test in TESTS:
                 gate["missing"][test] = "the gate-level run was left out (--skip-gate)"
@@ -983,7 +1157,7 @@ def main():
         for level in (rtl, gate):
             analyse(level, hasher)
         state["agreement"] = agreement(rtl, gate)
-        write_doc(args.doc, command, state, [rtl, gate])
+        write_doc(args.doc, command, state, [rtl, gate], baseline)
     except (Broken, OSError, ValueError, KeyError) as error:
         print(f"LATENCY ERROR: {type(error).__name__}: {error}")
         return 2
