@@ -708,6 +708,14 @@ def describe_key(key):
     return text
 
 
+# why a lane's younger requests can be granted first, release 1.0 and the patched crossbar
+OWN_LANE_REASON = ("since the crossbar's fairness rule (implementation plan, section Request crossbar) is kept "
+                   "per lane and not per request")
+PATCHED_OWN_LANE_REASON = ("since only the request whose refusal starts the lane's wait is kept ahead of the "
+                           "lane's later requests, and a request held out meanwhile is not (implementation plan, "
+                           "section Refused requests)")
+
+
 def refusal_story(trace, key):
     episode = key.episode
     shard = hash_shard(episode.hash)
@@ -723,8 +731,7 @@ def refusal_story(trace, key):
             f"back to the PMT to be issued again. Meanwhile the shard granted {others} requests "
             f"of other lanes")
     if own:
-        text += (f" and {own} younger requests of the same lane, since the crossbar's fairness rule (implementation "
-                 f"plan, section Request crossbar) is kept per lane and not per request")
+        text += f" and {own} younger requests of the same lane, " + OWN_LANE_REASON
     return text + "."
 
 
@@ -1094,6 +1101,9 @@ def main():
                         help="a patch that made the design's sources from rtl/ and tb/, once for each")
     parser.add_argument("--baseline", help="an earlier report of this script to set beside the new figures")
     args = parser.parse_args()
+    if args.patch:
+        global OWN_LANE_REASON
+        OWN_LANE_REASON = PATCHED_OWN_LANE_REASON
     threads = max(1, min(args.threads, 4))
     os.chdir(ROOT)
     started = time.time()
