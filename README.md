@@ -10,9 +10,9 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
-Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing, but reached global route with 335 overflows and -284.5 ps of setup, and its detailed route was stopped (runs/eco1-1.rst). With its inputs taken ahead of release 1.0's hold buffers and its cells spread, global route has no overflow and misses setup by 177.7 ps on the crossbar's reset net (runs/eco1-2.rst). It is not part of `make signoff` yet.
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing in its first iteration (runs/eco1-1.rst). Its global-route stage now times the nets that keep their wires by release 1.0's SPEF and the others by the global router's estimate, and repairs in rounds on that: setup at SS went from -186.4 to -107.0 ps and its total from -12,784 to -748 ps, with no overflow and hold met (runs/eco1-3.rst). Its detailed route was stopped after 1 h 50 min with 6,899 router violations, most of them M2 shorts and end-of-line keep-outs among the new cells, so the final stage, GDS and the ECO's sign-off run have not run on this iteration. `make signoff` now runs the ECO's sign-off and its own checks after release 1.0's, so until release 1.1 closes it ends with their misses while release 1.0's own targets (`signoff-shard`, `signoff-top`, `own-checks`) and their inputs are unchanged.
 
-Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) and of a1a050e (7 of 7 with the latency record check, 12 minutes); later commits change only this README.
+Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) of a1a050e (7 of 7 with the latency record check, 12 minutes) and of e78059c (7 of 7, 15 minutes, with the latency report's baseline check); later commits change only this README, the records in runs/ and the ECO's picture script.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -36,7 +36,9 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
-- Release 1.1's ECO stage misses setup by 177.7 ps at global route, from the crossbar's reset net without a buffer tree for the patch's loads, and has not been routed or signed off (runs/eco1-2.rst). The patched RTL's mutants pass in the ECO configuration (`--only` run).
+- Release 1.1's ECO stage misses setup by 107.0 ps at global route (total -748 ps) and has not been signed off (runs/eco1-3.rst). The worst paths join a release arbitration cone, a tapped release net that now carries the patch's loads, and six to eight of the patch's gates on nets of 16 to 22 fF spread over the crossbar. The repairs' placement estimate stays optimistic against the global routes even when scaled by 1.6. Its detailed route did not converge (6,899 violations after three passes, mostly on M2 around the new cells), and the final stage, GDS, sign-off run and own checks of the ECO have not run on it. The patched RTL's mutants pass in the ECO configuration (`--only` run).
+- No clean build of release 1.1 has run. A fresh clone of f504615 (release 1.0's flow) was building when this was written, to take the ECO in a later `make signoff`.
+- The ECO's scripts repeat the scaled estimate (global-route and final stages) and release 1.0's slew sizing (flow/lib/eco_route.tcl, which release 1.0 keeps byte for byte).
 - Under release 1.1 a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (implementation plan, section Refused requests; review rows E2 to E4).
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
@@ -84,9 +86,9 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make gds-shard`, `make gds-top` | A level through the clock tree, global and detailed routing, fill, extraction and GDS. The top takes the routed partition's LEF and Liberty views (`make abstract-shard`, one corner a session) and its GDS. |
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
-| `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. The netlists' commit comes from the record that the final stage writes beside each (`final.v.built`); a netlist without one stops the report, and `make check-latency-cases` shows that on its bad inputs. |
-| `make eco1`, `make signoff-eco1` | Release 1.1: the patched copy of the sources under build/eco1, the patched top's synthesis, the ECO stage on release 1.0's routed top and its sign-off run (signoff/springbok_denc_eco1.toml). In progress (runs/eco1-1.rst). |
-| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 signoff` (release 1.0, runs/release-1.0.rst) the partition reached its GDS in 1 h 47 min and the top in 4 h 8 min, and the top's sign-off run at 12 jobs ended 4 h 45 min from the start, and the own checks 4 h 51 min from the start. A second routed ECO round, when the first leaves a miss, adds about an hour at the top. |
+| `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. It reports release 1.1: the patched sources under build/eco1 (naming the patches and their checksums) and the ECO's top netlist, with release 1.0's figures from doc/latency-1.0.rst beside its own. `make latency-1.0` writes release 1.0's report from the checkout's sources and release 1.0's top. The netlists' commit comes from the record that the final stage writes beside each (`final.v.built`); a netlist without one stops the report, as does a baseline report that cannot be read, and `make check-latency-cases` shows both on bad inputs. |
+| `make eco1`, `make signoff-eco1`, `make own-checks-eco1` | Release 1.1: the patched copy of the sources under build/eco1, the patched top's synthesis, the ECO stage on release 1.0's routed top (placement, global route with repair rounds, detailed route of the nets without wires, final stage with a repair round on extracted wires), its sign-off run (signoff/springbok_denc_eco1.toml) and the own checks on its database and netlists. In progress (runs/eco1-3.rst). |
+| `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level, then release 1.1's ECO, its sign-off run and its own checks. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 signoff` (release 1.0, runs/release-1.0.rst) the partition reached its GDS in 1 h 47 min and the top in 4 h 8 min, and the top's sign-off run at 12 jobs ended 4 h 45 min from the start, and the own checks 4 h 51 min from the start. A second routed ECO round, when the first leaves a miss, adds about an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
 
@@ -100,6 +102,7 @@ Two Murphi models check the plan's protocols and are run by `make model` with ru
 - doc/interface.rst: ports, registers, crossings and the outcome of every collision.
 - doc/design_review.rst: the review of the plan and the tests that cover each finding.
 - doc/integration.rst: the notes for the chip team (outline, orientations, pins, clocks, budgets, power, scan, open items).
-- doc/latency.rst: the latency report, generated by `make latency` (release 1.0's final netlists).
+- doc/latency.rst: the latency report, generated by `make latency`; it still holds release 1.0's report, which `make latency` replaces once the ECO's netlists exist.
+- doc/latency-1.0.rst: release 1.0's latency report (a copy of doc/latency.rst as generated from release 1.0's final netlists), the baseline of release 1.1's.
 - doc/release-1.0.rst: the release notes of release 1.0 (commit 621642c): what it contains, its verdicts and what stays open.
 - runs/: the run table and a record of each run that decided something.
