@@ -344,7 +344,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_placement -skip_initial_place -density 0.5 -pad_left 1 -pad_right 1
+global_placement -skip_initial_place -density 0.5 -pad_left 2 -pad_right 2
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -447,21 +447,43 @@ foreach flop $new_flops {
   }
   dict lappend groups $best $flop
 }
+# Each group takes scan_en through a buffer of its own at its centre. On the
+# host's leaf the new flops put scan_en pins up to 365 ps over the 320 ps
+# limit (eco1-3), and the repairs leave the net, which is constant in the
+# functional mode.
+set enable_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set count 0
 dict for {host flops} $groups {
   set flops [lmap item [lsort -integer -index 1 [lmap flop $flops {
     list $flop [lindex [$flop getLocation] 0]
   }]] {lindex $item 0}]
+  set enable [odb::dbNet_create $block "u_request_xbar/eco1_scan_en_[incr count]"]
+  set buffer [odb::dbInst_create $block $enable_buffer "u_request_xbar/eco1_scan_en_buffer_$count"]
+  [$buffer findITerm A] connect [[$host findITerm SE] getNet]
+  [$buffer findITerm Y] connect $enable
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+
   set successor [scan_successor $host]
   set previous [[$host findITerm QN] getNet]
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
-    [$flop findITerm SE] connect [[$host findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable
     set previous [[$flop findITerm QN] getNet]
   }
   $successor disconnect
   $successor connect $previous
 }
-puts "eco1: [llength $new_flops] flops stitched after [dict size $groups] chain flops"
+global_connect
+puts "eco1: [llength $new_flops] flops stitched after [dict size $groups] chain flops, $count scan_en buffers"
 
 # repairs: slew and load with a margin, setup, then the top's own setup and
 # hold steps, on the extracted wires and estimates of the new nets

@@ -185,6 +185,75 @@ proc unroute_changed {cells_before connections_before} {
   return $rerouted
 }
 
+# Pins over the slew limit on nets that the repairs skip, such as the
+# scan_en leaves that take the new flops and are constant in the functional
+# mode, get their drivers sized up, one size a pass.
+proc size_up_slew_drivers {limit_ps margin} {
+  set block [ord::get_db_block]
+  set_max_transition [expr {$limit_ps * (1.0 - $margin / 100.0)}] [current_design]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [file dirname [get_full_name $driver]] $pin
+      }
+    }
+    set changed 0
+    dict for {name pin} $drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} \
+                                   [[$inst getMaster] getName] master family drive fast vt]} {
+        continue
+      }
+      set best {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+          if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] whole larger] &&
+              $larger > $drive && ($best eq {} || $larger < [lindex $best 0])} {
+            set best [list $larger $candidate]
+          }
+        }
+      }
+      if {$best ne {}} {
+        puts "eco1: $name $master -> [[lindex $best 1] getName] for slew at $pin"
+        $inst swapMaster [lindex $best 1]
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  set_max_transition 1e6 [current_design]
+}
+
+# The placement estimate read the patch's nets shorter than their global
+# routes: over eco1-3's 4,651 routed nets the global route's wire
+# capacitance was 1.53 times the kit's signal value per um of their half
+# perimeter (1.94 for nets of 20 to 50 um), and three rounds on the plain
+# estimate ended at -74.8 and -85.0 ps while the repairs read +12.9 ps. So
+# the repairs' estimate takes the kit's signal wire values scaled by
+# eco1_estimate_scale; the global-route estimate keeps the layers' values.
+proc scale_repair_estimate {} {
+  global kit_dir eco1_estimate_scale
+  if {![info exists eco1_estimate_scale]} {
+    set eco1_estimate_scale 1.6
+  }
+  set handle [open $kit_dir/setRC.tcl]
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> wire_r wire_c]} {
+    flow_fail "no signal wire values in the kit's setRC.tcl"
+  }
+  close $handle
+  set_wire_rc -signal -resistance [expr {$wire_r * $eco1_estimate_scale}] \
+    -capacitance [expr {$wire_c * $eco1_estimate_scale}]
+  puts "eco1: repairs estimate wires at [expr {$wire_r * $eco1_estimate_scale}] and\
+    [expr {$wire_c * $eco1_estimate_scale}] a um"
+}
+
 # only new and resized cells move; partitions and every other start cell stay
 proc place_new_cells {cells_before} {
   set locked {}
@@ -195,6 +264,16 @@ proc place_new_cells {cells_before} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  # a site free on each side of a moving cell, for pin access on M2
+  set moving {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      lappend moving [$inst getName]
+    }
+  }
+  if {$moving ne {}} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {

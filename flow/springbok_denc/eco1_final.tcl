@@ -18,67 +18,12 @@ foreach {key value} [figures routed] {
 }
 set rerouted_again {}
 
-# Pins over the slew limit on nets that the repairs skip, such as the
-# scan_en leaves that take the new flops and are constant in the functional
-# mode, get their drivers sized up, one size a pass.
-proc size_up_slew_drivers {limit_ps margin} {
-  set block [ord::get_db_block]
-  set_max_transition [expr {$limit_ps * (1.0 - $margin / 100.0)}] [current_design]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set drivers {}
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        dict set drivers [file dirname [get_full_name $driver]] $pin
-      }
-    }
-    set changed 0
-    dict for {name pin} $drivers {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || ![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} \
-                                   [[$inst getMaster] getName] master family drive fast vt]} {
-        continue
-      }
-      set best {}
-      foreach lib [[ord::get_db] getLibs] {
-        foreach candidate [$lib getMasters] {
-          if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] whole larger] &&
-              $larger > $drive && ($best eq {} || $larger < [lindex $best 0])} {
-            set best [list $larger $candidate]
-          }
-        }
-      }
-      if {$best ne {}} {
-        puts "eco1: $name $master -> [[lindex $best 1] getName] for slew at $pin"
-        $inst swapMaster [lindex $best 1]
-        set changed 1
-      }
-    }
-    if {!$changed} {
-      break
-    }
-  }
-  set_max_transition 1e6 [current_design]
-}
-
 # a repair round on the extracted wires when the first leaves a miss, with
 # the global-route stage's scaled estimate for the nets that it edits
 if {![clean [dict map {key row} $rows {lindex $row end}]]} {
   set cells_before [cells]
   set connections_before [connections]
-  if {![info exists eco1_estimate_scale]} {
-    set eco1_estimate_scale 1.6
-  }
-  set handle [open $kit_dir/setRC.tcl]
-  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> wire_r wire_c]} {
-    flow_fail "no signal wire values in the kit's setRC.tcl"
-  }
-  close $handle
-  set_wire_rc -signal -resistance [expr {$wire_r * $eco1_estimate_scale}] \
-    -capacitance [expr {$wire_c * $eco1_estimate_scale}]
+  scale_repair_estimate
   est::set_parasitics_src placement
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
   repair_timing -setup -setup_margin 2 -sequence "sizeup,swap,vt_swap,buffer" \

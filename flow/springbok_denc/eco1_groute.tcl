@@ -100,25 +100,8 @@ if {![info exists eco1_groute_rounds]} {
   set eco1_groute_rounds 4
 }
 
-# The placement estimate read the patch's nets shorter than their global
-# routes: over eco1-3's 4,651 routed nets the global route's wire
-# capacitance was 1.53 times the kit's signal value per um of their half
-# perimeter (1.94 for nets of 20 to 50 um), and three rounds on the plain
-# estimate ended at -74.8 and -85.0 ps while the repairs read +12.9 ps. So
-# the repairs' estimate takes the kit's signal wire values scaled by
-# eco1_estimate_scale; the global-route estimate keeps the layers' values.
-if {![info exists eco1_estimate_scale]} {
-  set eco1_estimate_scale 1.6
-}
-set handle [open $kit_dir/setRC.tcl]
-if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> wire_r wire_c]} {
-  flow_fail "no signal wire values in the kit's setRC.tcl"
-}
-close $handle
-set_wire_rc -signal -resistance [expr {$wire_r * $eco1_estimate_scale}] \
-  -capacitance [expr {$wire_c * $eco1_estimate_scale}]
-puts "eco1: repairs estimate wires at [expr {$wire_r * $eco1_estimate_scale}] and\
-  [expr {$wire_c * $eco1_estimate_scale}] a um"
+scale_repair_estimate
+
 set rerouted {}
 for {set round 1} {$round <= $eco1_groute_rounds} {incr round} {
   set last [dict map {key row} $rows {lindex $row end}]
@@ -138,6 +121,7 @@ for {set round 1} {$round <= $eco1_groute_rounds} {incr round} {
   set eco_routed 1
   source flow/springbok_denc/eco.tcl
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 75
+  size_up_slew_drivers 320 10
   global_connect
   place_new_cells $cells_before
   figures "round $round estimate"
