@@ -63,7 +63,24 @@ The new cells stand among the release's crossbar cells in the spine's centre, ab
 
 Not run on this iteration: the final stage (extraction and its repair round), GDS, the sign-off run of signoff/springbok_denc_eco1.toml and the own checks on the ECO's database. ``equiv``, ``frozen`` and the scan check last ran in eco1-1.
 
+Padding
+-------
+
+Run 8 repeated the placement and global-route stages in a scratch build from release 1.0's routed top, with two sites of padding on each side of the new cells in the global placer (one before) and one site on each side of every moving cell at each detailed placement. The rounds then converged:
+
+============== ============ ========== ========== ========== ==========
+At SS          Global route Round 1    Round 2    Round 3    Round 4
+============== ============ ========== ========== ========== ==========
+Setup          -157.7 ps    -13.2 ps   -10.4 ps   +15.7 ps   +15.7 ps
+Setup TNS      -7,812 ps    -29.2 ps   -33.3 ps   0          0
+Hold at SS     +33.7 ps     +40.8 ps   +40.7 ps   +40.6 ps   +40.6 ps
+Hold at FF     +10.4 ps     +17.5 ps   +17.4 ps   +17.5 ps   +17.5 ps
+Slew misses    138          99         75         40         40
+============== ============ ========== ========== ========== ==========
+
+Of the 40 slew misses after round 4, 38 were ``scan_en`` pins of new flops, up to 365 ps against 320 ps. Sizing up their drivers, tried on run 8's database with the merged SPEF, took three BUFx16f to BUFx24 and left 36, since the misses come from the leaves' wires. Commit 9cd6522 therefore gives each group of new flops its own ``scan_en`` buffer at the group's centre, fed from the host flop's leaf, keeps the padding and sizes up slew drivers in each round; that version was started as run 9 when this record was written. The picture above is run 7's; the padded cells cover about the same area.
+
 Next
 ----
 
-Routing: room on M2 around the new cells, by a site of padding on each side at the detailed placement of new cells, with the spreading density of the global placer lowered so that more of them go to the free rows of the spine on either side of the crossbar. Timing: the same rounds at global route, judged there before another detailed route, whose passes cost about 1 h 40 min on this machine under load.
+A detailed route of the padded placement, whose free sites should also relieve M2, and then the final stage, GDS and the sign-off run. Its passes cost about 1 h 40 min on this machine under load, so it should start early in a session.
