@@ -78,9 +78,21 @@ Hold at FF     +10.4 ps     +17.5 ps   +17.4 ps   +17.5 ps   +17.5 ps
 Slew misses    138          99         75         40         40
 ============== ============ ========== ========== ========== ==========
 
-Of the 40 slew misses after round 4, 38 were ``scan_en`` pins of new flops, up to 365 ps against 320 ps. Sizing up their drivers, tried on run 8's database with the merged SPEF, took three BUFx16f to BUFx24 and left 36, since the misses come from the leaves' wires. Commit 9cd6522 therefore gives each group of new flops its own ``scan_en`` buffer at the group's centre, fed from the host flop's leaf, keeps the padding and sizes up slew drivers in each round; that version was started as run 9 when this record was written. The picture above is run 7's; the padded cells cover about the same area.
+Of the 40 slew misses after round 4, 38 were ``scan_en`` pins of new flops, up to 365 ps against 320 ps. Sizing up their drivers, tried on run 8's database with the merged SPEF, took three BUFx16f to BUFx24 and left 36, since the misses come from the leaves' wires. Commit 9cd6522 therefore gives each group of new flops its own ``scan_en`` buffer at the group's centre, fed from the host flop's leaf, keeps the padding and sizes up slew drivers in each round; that version ran as run 9 in a second scratch build, with the scripts of that commit, from release 1.0's routed top to the end of the global-route stage:
+
+============== ============ ========== ========== ========== ==========
+At SS          Global route Round 1    Round 2    Round 3    Round 4
+============== ============ ========== ========== ========== ==========
+Setup          -206.6 ps    -39.6 ps   -28.0 ps   -8.1 ps    -0.3 ps
+Setup TNS      -9,119 ps    -232.2 ps  -215.9 ps  -30.3 ps   -0.3 ps
+Hold at SS     +33.1 ps     +40.6 ps   +40.6 ps   +40.7 ps   +40.7 ps
+Hold at FF     +10.2 ps     +17.3 ps   +18.1 ps   +18.4 ps   +18.1 ps
+Slew misses    18           0          3          0          0
+============== ============ ========== ========== ========== ==========
+
+The 173 ``scan_en`` buffers took the slew misses away, overflow stayed at 0, the changed nets' wire came to 83,383 um, and 868 nets lost their wires in the rounds. Setup ends 0.3 ps short with the flow's margins, on one endpoint. The picture above is run 7's; the padded cells cover about the same area.
 
 Next
 ----
 
-A detailed route of the padded placement, whose free sites should also relieve M2, and then the final stage, GDS and the sign-off run. Its passes cost about 1 h 40 min on this machine under load, so it should start early in a session.
+A detailed route of run 9's placement, whose free sites should also relieve M2, then the final stage with its repair round on the extracted wires, GDS and the sign-off run. Its passes cost about 1 h 40 min on this machine under load, so it should start early in a session.

@@ -10,9 +10,9 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
-Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing in its first iteration (runs/eco1-1.rst). Its global-route stage now times the nets that keep their wires by release 1.0's SPEF and the others by the global router's estimate, and repairs in rounds on that: setup at SS went from -186.4 to -107.0 ps and its total from -12,784 to -748 ps, with no overflow and hold met (runs/eco1-3.rst). Its detailed route was stopped after 1 h 50 min with 6,899 router violations, most of them M2 shorts and end-of-line keep-outs among the new cells, so the final stage, GDS and the ECO's sign-off run have not run on this iteration. With a site of padding around each new cell (run 8, a scratch build) the rounds met setup at global route (+15.7 ps, hold +40.6 and +17.5 ps), leaving 38 slew misses on `scan_en` pins of new flops; commit 9cd6522 gives those flops their own `scan_en` buffers, which has not yet run to global route, and no padded placement has been detail-routed. `make signoff` now runs the ECO's sign-off and its own checks after release 1.0's, so until release 1.1 closes it ends with their misses while release 1.0's own targets (`signoff-shard`, `signoff-top`, `own-checks`) and their inputs are unchanged.
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing in its first iteration (runs/eco1-1.rst). Its global-route stage now times the nets that keep their wires by release 1.0's SPEF and the others by the global router's estimate, and repairs in rounds on that: setup at SS went from -186.4 to -107.0 ps and its total from -12,784 to -748 ps, with no overflow and hold met (runs/eco1-3.rst). Its detailed route was stopped after 1 h 50 min with 6,899 router violations, most of them M2 shorts and end-of-line keep-outs among the new cells, so the final stage, GDS and the ECO's sign-off run have not run on this iteration. With a site of padding around each new cell (run 8, a scratch build) the rounds met setup at global route (+15.7 ps, hold +40.6 and +17.5 ps), leaving 38 slew misses on `scan_en` pins of new flops. With those flops on `scan_en` buffers of their own (commit 9cd6522, run 9) the rounds ended at -0.3 ps of setup (total -0.3 ps), no slew miss, no overflow and hold +40.7 and +18.1 ps. No padded placement has been detail-routed. `make signoff` now runs the ECO's sign-off and its own checks after release 1.0's, so until release 1.1 closes it ends with their misses while release 1.0's own targets (`signoff-shard`, `signoff-top`, `own-checks`) and their inputs are unchanged.
 
-Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) of a1a050e (7 of 7 with the latency record check, 12 minutes) and of e78059c (7 of 7, 15 minutes, with the latency report's baseline check); later commits change only this README, the records in runs/ and the ECO's picture script.
+Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) of a1a050e (7 of 7 with the latency record check, 12 minutes) of e78059c (7 of 7, 15 minutes, with the latency report's baseline check) and of 5fb288a (7 of 7, 16 minutes); later commits change only this README and the records in runs/.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -36,7 +36,7 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
-- Release 1.1's ECO stage has not been signed off (runs/eco1-3.rst). Without padding it missed setup by 107.0 ps at global route (total -748 ps), and its detailed route did not converge (6,899 violations after three passes, mostly on M2 around the new cells). With padding, global route met setup in a scratch run (+15.7 ps) with 38 `scan_en` slew misses, which commit 9cd6522 addresses untried. No padded placement has been detail-routed, and the final stage, GDS, sign-off run and own checks of the ECO have not run. The patched RTL's mutants pass in the ECO configuration (`--only` run).
+- Release 1.1's ECO stage has not been signed off (runs/eco1-3.rst). Without padding it missed setup by 107.0 ps at global route (total -748 ps), and its detailed route did not converge (6,899 violations after three passes, mostly on M2 around the new cells). With padding and the new flops on `scan_en` buffers of their own (commit 9cd6522, run 9 in a scratch build), global route ends 0.3 ps short of setup with no slew miss. No padded placement has been detail-routed, and the final stage, GDS, sign-off run and own checks of the ECO have not run. The patched RTL's mutants pass in the ECO configuration (`--only` run).
 - No clean build of release 1.1 has run. A fresh clone of f504615 (release 1.0's flow) was building when this was written, to take the ECO in a later `make signoff`.
 - The ECO's scripts repeat the scaled estimate (global-route and final stages) and release 1.0's slew sizing (flow/lib/eco_route.tcl, which release 1.0 keeps byte for byte).
 - Under release 1.1 a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (implementation plan, section Refused requests; review rows E2 to E4).
