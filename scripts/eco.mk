@@ -72,8 +72,9 @@ $(ECO1_TOP)/1_eco.odb: $(ECO1_COMMON) \
 	  SDC=$(SDC_springbok_denc) \
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1_groute.tcl |& tee $(ECO1_TOP)/logs/1_eco.log
 
-# detailed route of the nets without wires
-$(ECO1_TOP)/2_route.odb: $(ECO1_COMMON) $(call hashed,$(ECO1_TOP)/1_eco.odb flow/springbok_denc/eco1_route.tcl)
+# detailed route of every signal net from its guides
+$(ECO1_TOP)/2_route.odb: $(ECO1_COMMON) $(call hashed,$(ECO1_TOP)/1_eco.odb flow/springbok_denc/eco1_route.tcl \
+    flow/springbok_denc/eco1_reroute.tcl)
 	BLOCK=springbok_denc OUT_DIR=$(ECO1_TOP) IN_DB=$(ECO1_TOP)/1_eco.odb \
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1_route.tcl |& tee $(ECO1_TOP)/logs/2_route.log
 
@@ -81,6 +82,7 @@ $(ECO1_TOP)/2_route.odb: $(ECO1_COMMON) $(call hashed,$(ECO1_TOP)/1_eco.odb flow
 $(ECO1_TOP)/final.odb $(ECO1_TOP)/final.def $(ECO1_TOP)/final.v $(ECO1_TOP)/final.spef \
     $(ECO1_TOP)/final.png $(ECO1_TOP)/eco1_region.png &: $(ECO1_COMMON) \
     $(call hashed,$(ECO1_TOP)/2_route.odb flow/springbok_denc/eco1_final.tcl flow/springbok_denc/eco.tcl \
+      flow/springbok_denc/eco1_reroute.tcl \
       flow/lib/report.tcl $(SDC_springbok_denc))
 	BLOCK=springbok_denc OUT_DIR=$(ECO1_TOP) IN_DB=$(ECO1_TOP)/2_route.odb SDC=$(SDC_springbok_denc) \
 	  $(ECO1_OPENROAD) flow/springbok_denc/eco1_final.tcl |& tee $(ECO1_TOP)/logs/final.log

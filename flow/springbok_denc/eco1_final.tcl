@@ -1,5 +1,6 @@
 source flow/lib/corners.tcl
 source flow/springbok_denc/eco1_common.tcl
+source flow/springbok_denc/eco1_reroute.tcl
 
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -36,7 +37,7 @@ if {![clean [dict map {key row} $rows {lindex $row end}]]} {
   set rerouted_again [unroute_changed $cells_before $connections_before]
   puts "eco1: repair round, [llength $rerouted_again] nets to route"
   global_route -congestion_report_file $report_dir/eco1_congestion_repair.rpt
-  detailed_route -output_drc $report_dir/eco1_repair_drc.rpt -droute_end_iter 64 -verbose 1
+  route_from_guides $report_dir/eco1_repair_drc.rpt
   set violations [detailed_route_num_drvs]
   if {$violations != 0} {
     flow_fail "$violations router violations after the repair round"

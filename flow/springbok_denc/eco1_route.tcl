@@ -1,10 +1,12 @@
 source flow/lib/load.tcl
 source flow/springbok_denc/eco1_common.tcl
+source flow/springbok_denc/eco1_reroute.tcl
 
-# the router takes the nets that lost their wires from their new guides and
-# keeps the others as they are
+# Every signal net is routed again from its guides. Kept wires stalled the
+# router in eco1-3 run 7: 20,597 violations after its first pass (40 min,
+# against the release route's 10,653 in 14 min) and 6,899 after its third.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $report_dir/eco1_route_drc.rpt -droute_end_iter 64 -verbose 1
+route_from_guides $report_dir/eco1_route_drc.rpt
 check_antennas -report_file $report_dir/eco1_route_antennas.rpt
 
 set violations [detailed_route_num_drvs]
