@@ -19,7 +19,47 @@ foreach {key value} [figures routed] {
 }
 set rerouted_again {}
 
-# a repair round on the extracted wires when the first leaves a miss, with
+# A setup miss alone on the extracted wires is first repaired by threshold
+# voltage swaps only. A swapped cell keeps its footprint, pins and place, so
+# every wire stays and no route is needed; the stage checks that and
+# extracts again. A miss that is left goes to the repair round below.
+set swapped {}
+set last [dict map {key row} $rows {lindex $row end}]
+if {![clean $last] && [dict get $last hold_ss_ps] >= 0 && [dict get $last hold_ff_ps] >= 0 &&
+    [dict get $last slew_violations] == 0 && [dict get $last cap_violations] == 0} {
+  set cells_before [cells]
+  set connections_before [connections]
+  # a swap marks its nets in the global router, which stops with signal 11
+  # when it holds no route
+  global_route -allow_congestion -congestion_report_file $report_dir/eco1_congestion_swap.rpt
+  repair_timing -setup -setup_margin 0 -sequence "vt_swap" -match_cell_footprint -skip_pin_swap \
+    -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  if {[connections] ne $connections_before} {
+    flow_fail "the swaps changed a connection"
+  }
+  set block [ord::get_db_block]
+  dict for {name cell} [cells] {
+    set before [dict get $cells_before $name]
+    if {$cell eq $before} {
+      continue
+    }
+    set old [[ord::get_db] findMaster [lindex $before 0]]
+    set new [[ord::get_db] findMaster [lindex $cell 0]]
+    if {[lrange $cell 1 end] ne [lrange $before 1 end] || [$old getWidth] != [$new getWidth] ||
+        [$old getHeight] != [$new getHeight]} {
+      flow_fail "$name changed from $before to $cell, not by a swap of the same footprint"
+    }
+    lappend swapped "$name [lindex $before 0] -> [lindex $cell 0]"
+  }
+  puts "eco1: [llength $swapped] threshold-voltage swaps"
+  annotate $out_dir/eco1.spef
+  lappend columns swapped
+  foreach {key value} [figures swapped] {
+    dict lappend rows $key $value
+  }
+}
+
+# a repair round on the extracted wires when a miss is left, with
 # the global-route stage's scaled estimate for the nets that it edits
 if {![clean [dict map {key row} $rows {lindex $row end}]]} {
   set cells_before [cells]
@@ -149,7 +189,8 @@ foreach name [lsort [dict keys $start u_shard*]] {
     [expr {$before eq $after ? {unmoved} : {MOVED}}]"
 }
 foreach {title items} [list "cells added" $added "cells removed" $removed "cells resized" $resized \
-                         "start cells moved (resized cells only)" $moved "nets rerouted" $rerouted] {
+                         "start cells moved (resized cells only)" $moved \
+                         "threshold-voltage swaps on the extracted wires" $swapped "nets rerouted" $rerouted] {
   puts $record "\n$title [llength $items]"
   puts $record [join [lsort $items] \n]
 }
