@@ -184,6 +184,9 @@ dict for {key row} $rows {
 puts $record "\npartitions"
 foreach name [lsort [dict keys $start u_shard*]] {
   set before [dict get $start $name]
+  if {[lindex $before 0] ne "denc_shard"} {
+    continue
+  }
   set after [dict get $now $name]
   puts $record "$name [lrange $before 1 end] -> [lrange $after 1 end]\
     [expr {$before eq $after ? {unmoved} : {MOVED}}]"
