@@ -10,9 +10,9 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 The build took 4 h 45 min to the top's sign-off verdict: the partition reached its GDS in 1 h 47 min, the top in 4 h 8 min, and the top's sign-off run, at 12 jobs, took 37 minutes. The top's routed ECO, whose repairs now estimate the nets that they create or change (commit 6ffb183), ended clean in one round: setup from +4.2 to +11.5 ps with the flow's margins, hold at FF from +2.8 to +18.6 ps, 12 slew misses to none. The one close margin is the slew at partition 1's `key_data[29]`, 79.45 ps against the views' 80 ps at SS, driven by a BUFx24 that the ECO cannot size further; another route can put it over (section Open).
 
-Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing in its first iteration (runs/eco1-1.rst). Its global-route stage now times the nets that keep their wires by release 1.0's SPEF and the others by the global router's estimate, and repairs in rounds on that: setup at SS went from -186.4 to -107.0 ps and its total from -12,784 to -748 ps, with no overflow and hold met (runs/eco1-3.rst). Its detailed route was stopped after 1 h 50 min with 6,899 router violations, most of them M2 shorts and end-of-line keep-outs among the new cells, so the final stage, GDS and the ECO's sign-off run have not run on this iteration. With a site of padding around each new cell (run 8, a scratch build) the rounds met setup at global route (+15.7 ps, hold +40.6 and +17.5 ps), leaving 38 slew misses on `scan_en` pins of new flops. With those flops on `scan_en` buffers of their own (commit 9cd6522, run 9) the rounds ended at -0.3 ps of setup (total -0.3 ps), no slew miss, no overflow and hold +40.7 and +18.1 ps. No padded placement has been detail-routed. `make signoff` now runs the ECO's sign-off and its own checks after release 1.0's, so until release 1.1 closes it ends with their misses while release 1.0's own targets (`signoff-shard`, `signoff-top`, `own-checks`) and their inputs are unchanged.
+Release 1.1 is in progress and not signed off. It is a functional ECO of the request crossbar on release 1.0's routed top: a refused request is granted at its shard before any later request of its lane (implementation plan, section Refused requests). Its RTL and testbench changes are patches in eco/ that make applies to a copy, so release 1.0 still builds unchanged. The patched sources pass the ECO configuration's `lock`, `design`, `bench`, `mutants` and `coverage` (the workload's miss phase 4.604 keys per cycle and a longest wait of 83 cycles, against release 1.0's 4.778 and 96), an order monitor on the partitions' ports passes on them and fails on release 1.0's RTL (`make check-eco1-order`, `make check-eco1-order-cases`, about 10 minutes each on a loaded machine and so not in `make test`; the mutant builds of the sign-off command cannot bind it, so it runs outside it), the message model holds the waiting rule, and the change's review is in doc/design_review.rst (E1 to E6). The ECO stage (`make eco1`, scripts/eco.mk) passed `equiv`, `frozen` and the scan check before routing in its first iteration (runs/eco1-1.rst). It places the new cells with a site of padding, gives the new flops `scan_en` buffers of their own and repairs at global route in rounds (runs/eco1-3.rst); since commit 5ab6532 it routes the whole top again from its guides, as release 1.0's own ECO does. That route converges: in a clean build (clean-1.1, runs/eco1-4.rst) it ended without violations after 1 h 48 min, and in run 9 after 3 h 6 min on a loaded machine. The extracted wires then read far worse than the global-route estimate: -102.7 ps of setup at SS and 51 slew misses in clean-1.1, where its global-route rounds had ended at -18.0 ps with none, and -77.4 ps with 44 misses in run 9 after -0.3 ps. The worst paths run through release nets that took the patch's loads and are now routed anew, and through the `scan_en` tree. The final stage then repairs and routes the whole top once more, about two more hours, so no ECO database has reached GDS, the ECO's sign-off run or its own checks, and release 1.1 is not signed off. Threshold-voltage swaps on the extracted wires, which need no route, now come first in the final stage (commit 84cdab0) but do not apply while slew misses remain. `make signoff` runs the ECO's sign-off and its own checks after release 1.0's, so until release 1.1 closes it ends with their misses while release 1.0's own targets (`signoff-shard`, `signoff-top`, `own-checks`) and their inputs are unchanged.
 
-Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) of a1a050e (7 of 7 with the latency record check, 12 minutes) of e78059c (7 of 7, 15 minutes, with the latency report's baseline check) and of 5fb288a (7 of 7, 16 minutes); later commits change only this README and the records in runs/.
+Earlier records: rebuild-3 (runs/rebuild-3.rst) passed the partition and left three top misses from the routed ECO; eco-3 (runs/eco-3.rst) showed the ECO's fix on rebuild-3's routed top; rebuild-2 and route-top-5 gave the previous figures. `make test` passed with an empty HOME on clean clones of 621642c and 642e4d9 (6 of 6, 10 and 9.5 minutes) of a1a050e (7 of 7 with the latency record check, 12 minutes) of e78059c (7 of 7, 15 minutes, with the latency report's baseline check) of 5fb288a (7 of 7, 16 minutes) and of cd89796 (7 of 7, 10 minutes); later commits change only this README and the records in runs/.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1 and G1 in doc/design_review.rst):
 - The ROB takes the search result into a write register and writes the entry one edge later, with no change of latency. The lane paths through the PMT merge compare, rebuild-1's partition miss, pass.
@@ -36,8 +36,10 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
-- Release 1.1's ECO stage has not been signed off (runs/eco1-3.rst). Without padding it missed setup by 107.0 ps at global route (total -748 ps), and its detailed route did not converge (6,899 violations after three passes, mostly on M2 around the new cells). With padding and the new flops on `scan_en` buffers of their own (commit 9cd6522, run 9 in a scratch build), global route ends 0.3 ps short of setup with no slew miss. No padded placement has been detail-routed, and the final stage, GDS, sign-off run and own checks of the ECO have not run. The patched RTL's mutants pass in the ECO configuration (`--only` run).
-- No clean build of release 1.1 has run. A fresh clone of f504615 (release 1.0's flow) was building when this was written, to take the ECO in a later `make signoff`.
+- Release 1.1's ECO stage has not been signed off (runs/eco1-4.rst). Its route of the whole top converges, but the extracted wires miss setup by 77 to 103 ps and the slew limit on 44 to 51 pins, where the global-route rounds had read -0.3 to -18.0 ps and no slew miss. Each repair on the extracted wires routes the whole top again (about 1 h 45 min unloaded), and none has finished yet. The patched RTL's mutants pass in the ECO configuration (`--only` run).
+- The ECO does not meet the issue's budget of about an hour on top of release 1.0's clean build: in clean-1.1 its placement took 11 minutes, its global-route rounds 23, its route 1 h 48 min, and the final stage's repair round adds another route. Keeping the untouched nets' wires did not help (eco1-3: the router still reworked the whole top and stalled at 6,899 violations). Routing only the changed nets with every other wire held as a fixed shape was tried in a trial session (runs/eco1-4.rst, section Held wires) and is not in the flow.
+- The global-route stage's estimate of the changed nets is optimistic by 77 to 85 ps at the worst path once the top is routed again, so its rounds stop too early. The release nets that take the patch's loads, and the `scan_en` leaves of the new flops, need margin there.
+- clean-1.1 rebuilt release 1.0 from an empty build folder and signed it off again at both levels (`SIGNOFF PASS denc_shard`, 27 passed, and `SIGNOFF PASS springbok_denc`, 28 passed, every own check passing), but the top's clock-tree stage did not repeat release 1.0's database, and its sign-off figures differ (setup +42.6 against +33.5 ps at SS, hold +14.2 against +16.0 ps). The partition repeated exactly. So a clean build's ECO does not start from the released top byte for byte, and the top's flow does not repeat exactly between builds at the same thread count.
 - The ECO's scripts repeat the scaled estimate (global-route and final stages) and release 1.0's slew sizing (flow/lib/eco_route.tcl, which release 1.0 keeps byte for byte).
 - Under release 1.1 a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (implementation plan, section Refused requests; review rows E2 to E4).
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
@@ -87,7 +89,7 @@ The tools that the project needs are on the PATH of the implementation machine: 
 | `make eco-route-shard`, `make eco-route-top` | The routed ECO stage of one level: repair on extracted parasitics, then every signal net routed again from its global-route guides (those of the changed nets are new), with a record of every change in reports/eco_changes.txt. The final stage takes its database. |
 | `make views` | The hand-off views of both levels from the final databases, under build/views: GDS, LEF, netlists with and without physical cells, Liberty and SPEF at SS, TT and FF, the SDC of each mode, and a manifest of checksums, commit and run. `make check-views` compares them with each other and with routed timing; `make check-views-cases` shows it failing on bad inputs. |
 | `make latency` | The bench's workload and latency runs on the RTL and on the final netlists, and doc/latency.rst generated from them. About 34 minutes at `THREADS=2`. It reports release 1.1: the patched sources under build/eco1 (naming the patches and their checksums) and the ECO's top netlist, with release 1.0's figures from doc/latency-1.0.rst beside its own. `make latency-1.0` writes release 1.0's report from the checkout's sources and release 1.0's top. The netlists' commit comes from the record that the final stage writes beside each (`final.v.built`); a netlist without one stops the report, as does a baseline report that cannot be read, and `make check-latency-cases` shows both on bad inputs. |
-| `make eco1`, `make signoff-eco1`, `make own-checks-eco1` | Release 1.1: the patched copy of the sources under build/eco1, the patched top's synthesis, the ECO stage on release 1.0's routed top (placement, global route with repair rounds, detailed route of the nets without wires, final stage with a repair round on extracted wires), its sign-off run (signoff/springbok_denc_eco1.toml) and the own checks on its database and netlists. In progress (runs/eco1-3.rst). |
+| `make eco1`, `make signoff-eco1`, `make own-checks-eco1` | Release 1.1: the patched copy of the sources under build/eco1, the patched top's synthesis, the ECO stage on release 1.0's routed top (placement, global route with repair rounds, detailed route of the whole top from its guides, final stage with threshold-voltage swaps and then a repair round on extracted wires), its sign-off run (signoff/springbok_denc_eco1.toml) and the own checks on its database and netlists. In progress (runs/eco1-4.rst). The route takes about 1 h 45 min at 8 threads. |
 | `make signoff` | Both levels to GDS (under `make -j3` the partition's sign-off run starts beside the top's flow), then every own check on the final databases (floorplan and scan targets, withdrawn macro, scan shift of every chain, four-state reset run, flat timing at SS and FF in both modes, SLVT share, clock skew, insertion and balance, each check's bad inputs), then `signoff run --record` at each level, then release 1.1's ECO, its sign-off run and its own checks. It runs every check and fails at the end if any failed. From a clean checkout with `make -j3 signoff` (release 1.0, runs/release-1.0.rst) the partition reached its GDS in 1 h 47 min and the top in 4 h 8 min, and the top's sign-off run at 12 jobs ended 4 h 45 min from the start, and the own checks 4 h 51 min from the start. A second routed ECO round, when the first leaves a miss, adds about an hour at the top. |
 
 A layout run repeats exactly only at the same thread count, so each level's is pinned in the Makefile (`THREADS_denc_shard` 8, that of the partition's recorded runs, and `THREADS_springbok_denc` 14, since the top's routes take most of a clean build). `THREADS` sets the other tools' threads. `build/` holds every generated file. Make it a link to a cache folder before a long run if the checkout is on a small disk.
