@@ -96,3 +96,19 @@ Its final stage read, on the extracted wires::
    eco1 routed: slew_violations 51
 
 against -18.0 ps and no slew miss at the end of its global-route stage: 85 ps lost between the estimate and the extracted wires, as in run 9 (77 ps). With slew misses the swaps did not apply, and the repair round took 270 nets and began to route the top again from its guides at 18:55.
+
+Held wires
+----------
+
+A trial session tried the other way to route a small change: every net that keeps its wires becomes a special net whose shapes are special wires, the router routes the rest, and the held nets return to their own wires. It started from run 9's routed database, at 4 threads beside the clean build, and sized up 20 cells in the spine's centre by one drive (largest move 1.8 um). The nets on their pins and the nets with M1 or M2 wires or V1 or V2 vias within 72 nm of a moved cell lost their wires, 238 in all, and 33,839 nets were held (712,833 shapes, 7 s, and a hold and release without a route gave every wire back unchanged). What it took:
+
+- the held nets' global-route guides must go, or the router stops with DRT-0218 (guide not connected to design);
+- the special shapes need a shape type other than the default, which the router extends by half a width at each end;
+- the router blocks special shapes hard only on supply nets, so the held nets were typed as ground during the hold and given their own type back on release.
+
+The router then went from 4,454 violations to 38 in 12 passes (about 32 minutes, 11.8 GB) and stayed at 38; a run with the held nets left as signal nets stopped at 93. The global router's resources did not change with the held wires, so its guides likely send the changed nets through full tracks; the router's marker report is written only at its end, so which nets the last 38 involve is not known. The trial was stopped there: the release after a real route, the antenna and connection checks and timing were not run, and it is not in the flow.
+
+Next
+----
+
+The whole-top route converges, but each repair on the extracted wires costs another 1 h 45 min, and the global-route estimate is 77 to 85 ps optimistic at the worst path. A route of the changed nets alone, with the held wires counted in the global router's resources and the last violations' nets released, would make repair rounds on extraction cheap; the rounds at global route need margin for the loaded release nets and the ``scan_en`` leaves meanwhile.
