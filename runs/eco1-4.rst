@@ -95,7 +95,7 @@ Its final stage read, on the extracted wires::
    eco1 routed: hold_ff_ps 15.3
    eco1 routed: slew_violations 51
 
-against -18.0 ps and no slew miss at the end of its global-route stage: 85 ps lost between the estimate and the extracted wires, as in run 9 (77 ps). With slew misses the swaps did not apply, and the repair round took 270 nets and began to route the top again from its guides at 18:55.
+against -18.0 ps and no slew miss at the end of its global-route stage: 85 ps lost between the estimate and the extracted wires, as in run 9 (77 ps). With slew misses the swaps did not apply, and the repair round took 270 nets and began to route the top again from its guides at 18:55. That route went from 19,119 violations after pass 0 to 5,986, 536 after pass 4, 81 after pass 7 and 56 after pass 8, and was in pass 9 at 20:38, when this record was written; the session's end stops it, so the repaired figures are not known.
 
 Held wires
 ----------

@@ -36,7 +36,7 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees); release 1.0 reads 448.6 to 507.7 ps at SS.
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is not done.
-- Release 1.1's ECO stage has not been signed off (runs/eco1-4.rst). Its route of the whole top converges, but the extracted wires miss setup by 77 to 103 ps and the slew limit on 44 to 51 pins, where the global-route rounds had read -0.3 to -18.0 ps and no slew miss. Each repair on the extracted wires routes the whole top again (about 1 h 45 min unloaded), and none has finished yet. The patched RTL's mutants pass in the ECO configuration (`--only` run).
+- Release 1.1's ECO stage has not been signed off (runs/eco1-4.rst). Its route of the whole top converges, but the extracted wires miss setup by 77 to 103 ps and the slew limit on 44 to 51 pins, where the global-route rounds had read -0.3 to -18.0 ps and no slew miss. Each repair on the extracted wires routes the whole top again (about 1 h 45 min unloaded); clean-1.1's was at 56 violations after 1 h 43 min when the session ended, so no repaired figure exists. The patched RTL's mutants pass in the ECO configuration (`--only` run).
 - The ECO does not meet the issue's budget of about an hour on top of release 1.0's clean build: in clean-1.1 its placement took 11 minutes, its global-route rounds 23, its route 1 h 48 min, and the final stage's repair round adds another route. Keeping the untouched nets' wires did not help (eco1-3: the router still reworked the whole top and stalled at 6,899 violations). Routing only the changed nets with every other wire held as a fixed shape was tried in a trial session on a 20-cell change (runs/eco1-4.rst, section Held wires): the router got from 4,454 to 38 violations in 32 minutes and stayed there, so it is not in the flow.
 - The global-route stage's estimate of the changed nets is optimistic by 77 to 85 ps at the worst path once the top is routed again, so its rounds stop too early. The release nets that take the patch's loads, and the `scan_en` leaves of the new flops, need margin there.
 - clean-1.1 rebuilt release 1.0 from an empty build folder and signed it off again at both levels (`SIGNOFF PASS denc_shard`, 27 passed, and `SIGNOFF PASS springbok_denc`, 28 passed, every own check passing), but the top's clock-tree stage did not repeat release 1.0's database, and its sign-off figures differ (setup +42.6 against +33.5 ps at SS, hold +14.2 against +16.0 ps). The partition repeated exactly. So a clean build's ECO does not start from the released top byte for byte, and the top's flow does not repeat exactly between builds at the same thread count.
