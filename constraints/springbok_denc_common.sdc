@@ -81,7 +81,7 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
 set_false_path -hold -from [get_ports presetn]
 
 # clk to pclk
-# acks and the busy level end in two-flop synchronizers and the snapshot is held while the synchronized ack is high, so one clk period bounds them
+# acks and the busy level end in two-flop synchronizers. The snapshot changes only at the edge at which its ack rises, a core reset included, and the register file loads it only once the synchronized ack is high, so one clk period bounds them
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
 # the clocks have no fixed phase, so these paths have no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -77,13 +77,28 @@ module denc_counters (
     end
   end
 
-  // snapshot, held while the ack is high
+  // snapshot, loaded only at the edge at which the ack rises, so it never
+  // changes while the ack is high. A take during core reset loads zeros
+  // instead of the reset clearing the snapshot under the apb domain's load
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot <= '0;
-    end else if (snapshot_take) begin
-      snapshot <= total;
+    if (snapshot_take) begin
+      snapshot <= rst_n ? total : '0;
     end
   end
+
+  // simulation only: the snapshot does not change at an edge with the ack high
+  // on both sides of it
+`ifndef SYNTHESIS
+  logic             ack_before = 1'b0;
+  logic [4:0][31:0] snapshot_before;
+
+  always @(posedge clk) begin
+    if (ack_before && snapshot_ack) begin
+      snapshot_held: assert (snapshot === snapshot_before);
+    end
+    ack_before <= snapshot_ack;
+    snapshot_before <= snapshot;
+  end
+`endif
 
 endmodule

@@ -81,7 +81,7 @@ reason = "the handshake acks and the busy level of the core, each through a two-
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot_INVx*"]
-reason = "the counter snapshot is held while the snapshot ack is high, and the register file loads it only once the synchronized ack has risen"
+reason = "the counter snapshot changes only at the clk edge at which the snapshot ack rises, during a core reset too, so it is held while the ack is high, and the register file loads it only once the synchronized ack has risen"
 
 # resets
 [[crossing]]
