@@ -211,7 +211,6 @@ check-withdrawn: $(NETLISTS)
 	scripts/check_withdrawn.sh $(sort $(NETLISTS) $(wildcard $(SHARD)/*.v $(TOP)/*.v))
 
 include scripts/sim_checks.mk scripts/sta_checks.mk scripts/views.mk scripts/latency.mk
-include scripts/eco.mk
 
 # checks of every landing, protocol models, and the sign-off command on every level
 .PHONY: test model signoff
@@ -234,10 +233,8 @@ SIGNOFF_JOBS ?= 12
 
 .PHONY: own-checks signoff-shard signoff-top
 
-# Release 1.1's ECO (scripts/eco.mk) starts from the top's routed database, and its
-# sign-off run and own checks follow it.
 signoff:
-	$(MAKE) --no-print-directory -k signoff-shard signoff-top own-checks signoff-eco1 own-checks-eco1
+	$(MAKE) --no-print-directory -k signoff-shard signoff-top own-checks
 
 own-checks: gds-shard gds-top
 	@status=0; \

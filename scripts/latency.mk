@@ -2,33 +2,21 @@
 LATENCY := $(BUILD)/latency
 
 LATENCY_SHARD_NETLIST ?= $(SHARD)/final.v
-LATENCY_TOP_NETLIST ?= $(ECO1_TOP)/final.v
+LATENCY_TOP_NETLIST ?= $(TOP)/final.v
 
 LATENCY_FLAGS ?=
 
-# eco.mk is read after this file, and a prerequisite is expanded as it is read,
-# so its $(ECO1)/design.json is spelled out here
-LATENCY_DESIGN := $(BUILD)/eco1/design.json
-
-.PHONY: latency latency-1.0 check-latency-cases
+.PHONY: latency check-latency-cases
 
 # like the scan checks, this reads the netlists and the kit as they stand and
 # fails when one is missing, so that it never starts a flow stage. The commit
 # that built the netlists comes from the record that the final stage writes
 # beside each (final.v.built); a netlist without one stops the report.
-# Release 1.1 runs the patched sources of eco.mk and its ECO top, and its
-# report sets release 1.0's figures beside its own
-latency: $(LATENCY_DESIGN)
-	scripts/latency_report.py --work $(LATENCY) --design $(LATENCY_DESIGN) $(addprefix --patch ,$(ECO1_PATCHES)) \
-	  --shard-netlist $(LATENCY_SHARD_NETLIST) --top-netlist $(LATENCY_TOP_NETLIST) --kit $(KIT_DIR) \
-	  --baseline doc/latency-1.0.rst --doc doc/latency.rst $(LATENCY_FLAGS)
-
-# release 1.0 on the checkout's own sources and the release's top
-LATENCY_1_0 := $(BUILD)/latency-1.0
-
-latency-1.0:
-	scripts/latency_report.py --work $(LATENCY_1_0) --shard-netlist $(LATENCY_SHARD_NETLIST) \
-	  --top-netlist $(TOP)/final.v --kit $(KIT_DIR) --doc doc/latency-1.0.rst $(LATENCY_FLAGS)
+# Release 1.0's report is set beside the new figures
+latency:
+	scripts/latency_report.py --work $(LATENCY) --shard-netlist $(LATENCY_SHARD_NETLIST) \
+	  --top-netlist $(LATENCY_TOP_NETLIST) --kit $(KIT_DIR) --baseline doc/latency-1.0.rst \
+	  --doc doc/latency.rst $(LATENCY_FLAGS)
 
 # the netlists' build record on bad inputs: a netlist without a record and one
 # whose record names another netlist must each stop the report, and the same
