@@ -201,7 +201,7 @@ Both resets are active low and asynchronous at the pins, and each passes a two-f
    * - ``rst_n``
      - ``clk``
      - 16 ``clk`` cycles
-     - Clears the core and starts the table sweep. ``key_ready`` stays 0 until the sweep ends, about 260 cycles after ``rst_n`` rises. The APB port keeps working.
+     - Clears the core and starts the table sweep. ``key_ready`` stays 0 until the sweep ends (implementation plan, section Resets). The APB port keeps working.
    * - ``presetn``
      - ``pclk``
      - 4 ``pclk`` cycles

@@ -78,14 +78,14 @@ Port                     Dir   Width   Function
 ``code_value``           out   13      code
 ``code_first``           out   1       first occurrence
 ``code_overflow``        out   1       overflow
-``hit_event``            out   1       a lookup hit the local cache (or the reply in its cycle)
+``hit_event``            out   1       a lookup hit the local cache (or the reply in its cycle). Each key gives one event on ``hit_event`` or ``miss_event``, three cycles after its ``key_valid`` cycle.
 ``miss_event``           out   1       a lookup missed the local cache
 ``lreq_valid``           out   1       request register valid
 ``lreq_shard``           out   3       destination shard
 ``lreq_set``             out   8       set
 ``lreq_tag``             out   53      tag
 ``lreq_pmt``             out   4       PMT index of the request
-``lreq_refused``         in    1       the request sent three cycles earlier was refused
+``lreq_refused``         in    1       the request whose ``lreq_valid`` cycle was two cycles earlier was refused. The lane sends no request to that shard in the second cycle after the refusal.
 ``lreq_refused_shard``   in    3       its shard
 ``lreq_refused_pmt``     in    4       its PMT index
 ``lrsp_valid``           in    1       reply for this lane
@@ -101,35 +101,35 @@ Port                     Dir   Width   Function
 ``sreq_credit``          out   1       one request-queue credit returned
 ``srsp_valid``           out   1       reply head valid (reply crossbar stage 1)
 ``srsp_lane``            out   3       destination lane
-``srsp_code``            out   13      code
+``srsp_code``            out   13      code, 0 on an overflow
 ``srsp_first``           out   1       first occurrence
 ``srsp_overflow``        out   1       overflow
 ``srsp_pmt``             out   4       PMT index at the destination lane
 ``srsp_head_valid``      in    8       ``srsp_valid`` of every shard, shard s at bit s
 ``srsp_head_lane``       in    24      ``srsp_lane`` of every shard, shard s at bits 3s+2:3s
-``clear_start``          in    1       one-cycle pulse that starts the sweep
-``clear_busy``           out   1       sweep in progress, 1 from the cycle after ``clear_start``
+``clear_start``          in    1       one-cycle pulse that starts the sweep. A partition reset does not sweep the table, so the top pulses ``clear_start`` after every core reset.
+``clear_busy``           out   1       sweep in progress, 1 from the second cycle after ``clear_start``
 ======================== ===== ======= ====================================================================
 
 Registers
 ---------
 
-The register file is 32 bits wide on APB (``pclk``). Addresses are byte addresses, and ``paddr[1:0]`` must be 0. An access to an address not listed completes with ``pslverr`` = 1; a read returns 0 and a write has no effect. A write to a read-only register is ignored without an error. Accesses to CONTROL, STATUS and ID complete without wait states. A read of a counter is extended by wait states while a snapshot of all five counters is taken in the core domain, about five ``pclk`` cycles.
+The register file is 32 bits wide on APB (``pclk``). Addresses are byte addresses, and ``paddr[1:0]`` must be 0. An access to an address not listed completes with ``pslverr`` = 1; a read returns 0 and a write has no effect. A write to a read-only register is ignored without an error. Bits not listed read 0 and are ignored on write. Accesses to CONTROL, STATUS and ID complete without wait states. A read of a counter is extended by three or four wait states while a snapshot of all five counters is taken in the core domain. It takes four when it follows another counter read without an idle cycle.
 
-======= ============= ====== ============ =================================================================
-Offset  Name          Access Reset        Fields
-======= ============= ====== ============ =================================================================
-0x000   CONTROL       RW     0x0000_0001  [0] enable. [1] clear: writing 1 requests a dictionary clear, reads 0. [2] count_clear: writing 1 clears the five counters, reads 0.
-0x004   STATUS        RO     0x0000_0001  [0] busy: a clear is requested or in progress, or the core is in reset or sweeping. [1] count_busy: a counter clear is requested and not yet done.
-0x008   ID            RO     0x4445_4E43  fixed value
-0x010   KEYS          RO     0            keys accepted on all lanes
-0x014   HITS          RO     0            lookups that hit a local cache
-0x018   MISSES        RO     0            lookups that missed a local cache
-0x01C   FIRSTS        RO     0            results returned with ``code_first`` = 1
-0x020   OVERFLOWS     RO     0            results returned with ``code_overflow`` = 1
-======= ============= ====== ============ =================================================================
+======= ============= ====== ============= =================================================================
+Offset  Name          Access Reset         Fields
+======= ============= ====== ============= =================================================================
+0x000   CONTROL       RW     0x0000_0001   [0] enable. [1] clear: writing 1 requests a dictionary clear, reads 0. [2] count_clear: writing 1 clears the five counters, reads 0.
+0x004   STATUS        RO     current state [0] busy: a clear is requested or in progress, or the core is in reset or sweeping. [1] count_busy: a counter clear is requested and not yet done. STATUS shows the state at once, so it reads 0x0000_0001 while the core is in reset or sweeping and 0 after ``presetn`` alone with the core idle.
+0x008   ID            RO     0x4445_4E43   fixed value
+0x010   KEYS          RO     0             keys accepted on all lanes
+0x014   HITS          RO     0             lookups that hit a local cache
+0x018   MISSES        RO     0             lookups that missed a local cache
+0x01C   FIRSTS        RO     0             results returned with ``code_first`` = 1
+0x020   OVERFLOWS     RO     0             results returned with ``code_overflow`` = 1
+======= ============= ====== ============= =================================================================
 
-The counters wrap at 2^32. Every accepted key is counted once in KEYS and, at its lookup, once in HITS or MISSES. A read returns the counter's value from a snapshot taken in the core domain after the read started. The counters are cleared by a core reset and by CONTROL.count_clear, never by a dictionary clear or by ``presetn``.
+The counters wrap at 2^32. Every accepted key is counted once in KEYS and, at its lookup, once in HITS or MISSES. A read returns the counter's value from a snapshot taken in the core domain at least twelve ``clk`` cycles after the read's setup phase begins, so the snapshot holds every key accepted and every result returned before the read started. The counters are cleared by a core reset and by CONTROL.count_clear, never by a dictionary clear or by ``presetn``.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -147,6 +147,17 @@ core busy                     core to APB  two-flop synchronizer of a level
 
 A request is raised in the APB domain only while the synchronized ack is low. The core side raises the ack when it takes the request and lowers it when the request falls. While the core is in reset its side of every handshake follows the request at once, with a snapshot of zeros, so the APB side never waits on a core in reset. While the register file is in reset every request is 0, and the core side drops its ack.
 
+The crossings give the following delays after a write to CONTROL completes.
+
+==================================== ================================================================================
+Effect of the write                  Delay
+==================================== ================================================================================
+``key_ready`` follows enable         ``key_ready`` changes at the fourth ``clk`` edge after the write completes, or at the fifth where the synchronizer resolves a cycle late.
+STATUS.busy shows a clear            STATUS.busy reads 1 from the write's completion and returns to 0 within four ``pclk`` cycles after ``key_ready`` rises at the end of the clear.
+STATUS.count_busy shows count_clear  STATUS.count_busy reads 0 within five ``pclk`` cycles of the write's completion.
+count_clear clears the counters      The counters are cleared within two ``pclk`` cycles of the write's completion.
+==================================== ================================================================================
+
 Collisions and ordering
 -----------------------
 
@@ -159,11 +170,11 @@ one new key on two or more lanes                            exactly one result h
 two new keys of one set                                     ways are claimed in the order in which the shard takes the requests
 a fifth new key of a full set                               overflow, code 0, first 0. Not cached, looked up again at each occurrence.
 two shards reply to one lane in one cycle                   one wins by round robin, the other waits in its reply queue. Results still retire in order.
-several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane that asks again wins over every lane already granted since its refusal (implementation plan, section Request crossbar).
+several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane waits, and a waiting lane that asks wins over a lane that has had its grant and is not waiting (implementation plan, section Request crossbar).
 a refused request and its lane's later ones to that shard   release 1.1: the refused request is granted first. The later ones are refused until it is, and it is granted whenever it is offered with a free credit, unless another lane's
                                                             refused request is chosen in that cycle, at most seven times (implementation plan, section Refused requests). Release 1.0: the order is free.
 a clear while keys are in flight                            keys accepted before ``key_ready`` fell complete against the old dictionary. Keys accepted after the clear see an empty dictionary, so their first results have first = 1 and codes may differ from before.
-a second clear written during a clear                       taken when the first has finished, so the dictionary is cleared again
+a clear written before an earlier clear or sweep ends       carried out when the earlier clear or the sweep has finished, so the dictionary is cleared again. This holds for a clear written during a clear, while another is requested and not yet taken, and during the sweep that follows a core reset. A clear written while an earlier one has not yet been passed to the core is merged with it.
 a clear written while CONTROL.enable is 0                   performed. ``key_ready`` stays 0 afterwards because of enable.
 CONTROL written during a clear                              enable takes effect at once on ``key_ready`` after the clear. A clear bit is queued as above.
 a counter read during a clear                               completes normally

@@ -115,7 +115,7 @@ Local cache
 
 The cache follows the dedicated associative search device of "Speeding up the reuse buffer in parallel pre-execution" (section 4.2). It has a lookup port and a fill port, and each is a full search of every entry. No priority encoder is used, because an entry is written only when every match line of the fill port misses, so a hit is always unique and the code is taken from the matching entry by an AND-OR selection.
 
-The fill port searches the hash of the replied PMT entry. If every match line misses and the reply is not an overflow, the victim entry chosen in the previous cycle is written with the hash and the reply's way. The next victim is chosen from the valid bits as they will be after the current fill: the lowest invalid entry if there is one, otherwise the entry after the round-robin pointer. The pointer advances only when an entry is written, never on an overflow reply or a fill that finds its hash already cached. Back-to-back fills therefore never reuse one entry.
+The fill port searches the hash of the replied PMT entry. If every match line misses and the reply is not an overflow, the victim entry chosen in the previous cycle is written with the hash and the reply's way. The next victim is chosen from the valid bits as they will be after the current fill: the lowest invalid entry if there is one, otherwise the entry after the one being written, which a round-robin pointer names. A full cache is therefore replaced in the order in which it was filled. The pointer advances only when an entry is written, never on an overflow reply or a fill that finds its hash already cached. Back-to-back fills therefore never reuse one entry.
 
 A lookup in the same cycle as a reply also compares its hash with the hash of the replied PMT entry. On a match with a reply that is not an overflow, the lookup takes the reply's code as a hit with first = 0, because that PMT entry is freed at the end of the cycle and must not gain a merged ROB entry. On a match with an overflow reply, the lookup allocates a new PMT entry.
 
@@ -248,7 +248,7 @@ Clear, enable and reset
 Clear
 ~~~~~
 
-A clear is requested by writing 1 to CONTROL.clear. The sequencer takes the request when it is idle. It stops every lane (``key_ready`` falls at the next edge), lets four cycles pass so that a key accepted at the edge where ``key_ready`` falls is counted, and then waits until every lane's count of keys accepted at the port and not yet returned on ``code_valid`` is zero. Keys accepted before the clear therefore complete against the old dictionary. It then pulses ``clear_start`` to every partition. Each partition writes 0 to all 256 sets of its four macros in 256 cycles and invalidates its local cache and PMT. The sequencer returns to idle when every partition's ``clear_busy`` has fallen, at the earliest four cycles after the pulse. STATUS.busy is set from the write until the sequencer is idle again.
+A clear is requested by writing 1 to CONTROL.clear. The sequencer takes the request when it is idle. It stops every lane (``key_ready`` falls at the next edge), lets four cycles pass so that a key accepted at the edge where ``key_ready`` falls is counted, and then waits until every lane's count of keys accepted at the port and not yet returned on ``code_valid`` is zero. Keys accepted before the clear therefore complete against the old dictionary. It then pulses ``clear_start`` to every partition. Each partition writes 0 to all 256 sets of its four macros in 256 cycles and invalidates its local cache and PMT. The sequencer returns to idle when every partition's ``clear_busy`` has fallen, at the earliest four cycles after the pulse. STATUS.busy shows the clear with the delays given in the interface specification, section Clock-domain crossings.
 
 Enable
 ~~~~~~
@@ -265,7 +265,7 @@ The core reset leaves the synchronizer, passes one register at the top and one r
 ================== ======================== ===========================================================================
 Reset              Minimum length           What it does alone
 ================== ======================== ===========================================================================
-``rst_n``          16 ``clk`` cycles        Clears every core register and starts the table sweep. ``key_ready`` is low from the third edge of reset until the sweep ends, about 260 cycles after ``rst_n`` rises. Keys in flight are lost and codes in flight are never returned. The APB port keeps working: counter reads return 0 while the core is in reset, a clear request written then is absorbed (the sweep clears the dictionary anyway), and STATUS.busy reads 1 until the sweep ends.
+``rst_n``          16 ``clk`` cycles        Clears the core, apart from the counter snapshot, and starts the table sweep. Keys accepted at the first three ``clk`` edges of the reset are lost, as is every key whose result has not been returned when ``code_valid`` falls to 0 at the fifth edge. ``key_ready`` is 0 from the third edge until the sweep ends. It rises at the 271st ``clk`` edge after ``rst_n`` rises, or the 272nd where the reset synchronizer resolves a cycle late, and the first key can be accepted at the next edge. The APB port keeps working. Counter reads return 0 while the core is in reset, and STATUS.busy reads 1 until the sweep ends. A clear request written during the reset is absorbed, since the sweep clears the dictionary anyway, or carried out when the sweep ends.
 ``presetn``        4 ``pclk`` cycles        Clears the register file: CONTROL returns to enable = 1, pending clear and counter-clear requests are dropped unless the core has already taken them. ``pready`` is low until the register file leaves reset, so an access that starts in the first cycle after ``presetn`` rises is extended by wait states. The core keeps encoding, and its counters keep counting.
 both together      the longer of the two    As each alone.
 ================== ======================== ===========================================================================
