@@ -2247,10 +2247,9 @@ module springbok_denc_tb;
     read_length = edge_now() - start_edge;
     $display("FIGURE counter_read_cycles %0d", read_length);
 
-    // core reset started in each clk cycle of the first 25 of a counter read, which take the request across
-    // and the snapshot, then in every third cycle until the handshake has ended. The same for a clear
-    // request, in every fifth cycle once the core has taken it.
-    for (int offset = 0; offset <= read_length + 20; offset += offset < 25 ? 1 : 3)
+    // core reset started in each clk cycle of a counter read and of the 20 after it, then over a clear
+    // request, in each of its first 25 cycles and every fifth cycle after
+    for (int offset = 0; offset <= read_length + 20; offset++)
       sweep_core_reset_over_read(offset);
     for (int offset = 0; offset <= read_length + 20; offset += offset < 25 ? 1 : 5)
       sweep_core_reset_over_clear(offset);
