@@ -92,6 +92,11 @@ The plan was reviewed before design work by working concrete cases through it: o
      - The deliverable asks for clock gates behind wrappers, and synthesis inferred the five gates of the partition, which the clock script then found by a generated name.
      - Every gate is a ``denc_clock_gate`` instance in the RTL (``ICGx1_ASAP7_75t_R``, SE on ``scan_en``), and synthesis infers none.
      - Equivalence and gate-level simulation (sign-off), ``make check-scan-shard`` (the gates pass the clock in shift), the four-state reset run.
+   * - S1
+     - medium
+     - Found after release 1.0: the core reset cleared the counter snapshot at any ``clk`` edge, while the snapshot ack, which is not reset, could be high and the register file could be loading ``prdata`` from it across the crossing. A counter read with ``rst_n`` falling during its handshake could then complete normally with a word of old bits and zeros.
+     - The snapshot is loaded only by a take, at the edge at which the ack rises, and a take during core reset loads zeros. The core reset no longer clears it, so it is held while the ack is high (interface specification, section Clock-domain crossings).
+     - The simulation-only assertion ``snapshot_held`` in ``denc_counters`` in every bench run, with ``test=resets``, which starts a core reset at every ``clk`` cycle of a counter read's handshake and fires the assertion on the former RTL. The qualified crossing of the top's sign-off configuration.
    * - E1
      - high
      - Release 1.1 review, from the plan's text alone: read literally, a request was held out whenever its lane had been refused at the shard in the cycle before with another index, even if the lane already waited there. A waiting lane's older request for the shard then held out its kept request in every round, every six cycles, and the lane never retired a key.

@@ -171,8 +171,7 @@ two new keys of one set                                     ways are claimed in 
 a fifth new key of a full set                               overflow, code 0, first 0. Not cached, looked up again at each occurrence.
 two shards reply to one lane in one cycle                   one wins by round robin, the other waits in its reply queue. Results still retire in order.
 several lanes request one shard in one cycle                one is granted by round robin, the others are refused and retry. A refused lane waits, and a waiting lane that asks wins over a lane that has had its grant and is not waiting (implementation plan, section Request crossbar).
-a refused request and its lane's later ones to that shard   release 1.1: the refused request is granted first. The later ones are refused until it is, and it is granted whenever it is offered with a free credit, unless another lane's
-                                                            refused request is chosen in that cycle, at most seven times (implementation plan, section Refused requests). Release 1.0: the order is free.
+a refused request and its lane's later ones to that shard   the order is free, so a later request can be granted first. Release 1.1's ECO, which is not part of this build, grants the refused request first (implementation plan, section Refused requests).
 a clear while keys are in flight                            keys accepted before ``key_ready`` fell complete against the old dictionary. Keys accepted after the clear see an empty dictionary, so their first results have first = 1 and codes may differ from before.
 a clear written before an earlier clear or sweep ends       carried out when the earlier clear or the sweep has finished, so the dictionary is cleared again. This holds for a clear written during a clear, while another is requested and not yet taken, and during the sweep that follows a core reset. A clear written while an earlier one has not yet been passed to the core is merged with it.
 a clear written while CONTROL.enable is 0                   performed. ``key_ready`` stays 0 afterwards because of enable.

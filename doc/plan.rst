@@ -187,7 +187,7 @@ The lane's issue rule is unchanged: the oldest unsent PMT entry is sent, and a s
 
 The rule was chosen from cycle-accurate runs of the bench's ``test=workload`` on the RTL with each candidate, against release 1.0 (4.778 keys per cycle in the miss phase, 96 and 76 cycles of maximum latency in the miss and mixed phases). Keeping the index alone gave 4.602 keys per cycle and 79 and 94 cycles, and adding the exclusive cycle gave 4.604 and 83 and 74 cycles, with no kept request losing an arbitration at which its shard had a credit. Two others were dropped: a lane that stays barred once granted until the waiting set has no ungranted lane (4.554, 99 and 74 cycles), and waiting lanes served first with their own round robin (4.598, 101 and 83 cycles).
 
-The change is the release 1.1 ECO of the top (eco/eco1_rtl.patch). ``target`` keeps its name and now holds only the requests that the arbitration sees, so the arbitration, the credits and stage 2 keep their logic. The new registers (``held_out``, ``wait_pmt``, ``picked``, ``retry_mask``, 448 flops against the crossbar's 1,480) and the gates in front of ``target``, ``held_valid``, ``held_shard``, ``waiting`` and ``granted_once`` are added to the routed database.
+The change is the release 1.1 ECO of the top (eco/eco1_rtl.patch), whose scripts run at commit 9d4985b on release 1.0's routed top and are not part of the current build. ``target`` keeps its name and now holds only the requests that the arbitration sees, so the arbitration, the credits and stage 2 keep their logic. The new registers (``held_out``, ``wait_pmt``, ``picked``, ``retry_mask``, 448 flops against the crossbar's 1,480) and the gates in front of ``target``, ``held_valid``, ``held_shard``, ``waiting`` and ``granted_once`` are added to the routed database.
 
 Reply crossbar
 ~~~~~~~~~~~~~~
