@@ -148,6 +148,16 @@ module denc_tb_scoreboard (
     end
   endtask
 
+  // vectors are read relative to the project's root, so a run from elsewhere fails here
+  task automatic require_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("bench: cannot read %s", path));
+    else
+      $fclose(file);
+  endtask
+
   // a hang ends the run at once, since every later step would wait on the same keys
   task automatic hang(input string message);
     errors++;
@@ -421,6 +431,7 @@ module denc_tb_scoreboard (
     cycle = 0;
     started = 0;
     errors = 0;
+    require_file("tests/cases/hash_matrix.hex");
     inflight = 0;
     accepted_total = 0;
     stalls_total = 0;

@@ -1613,6 +1613,7 @@ module springbok_denc_tb;
     int overflows;
 
     // review R8: sets filled to four keys one key at a time, then further keys, as the reference model gives
+    scoreboard.require_file("tests/cases/overflow_keys.hex");
     $readmemh("tests/cases/overflow_keys.hex", overflow_vectors);
     for (int i = 0; i < OVERFLOW_VECTORS; i++)
       set_keys[scoreboard.set_of_key(overflow_vectors[i][95:32])] = 99;
@@ -2319,6 +2320,7 @@ module springbok_denc_tb;
   task automatic test_starve();
     int starve_period [6] = '{2, 3, 5, 5, 5, 5};
     int starve_offset [6] = '{1, 1, 1, 2, 3, 4};
+    scoreboard.require_file("tests/cases/starve_keys.hex");
     $readmemh("tests/cases/starve_keys.hex", starve_keys);
 
     // every shard holds the keys, each shard's stored by a lane that plays no part in its cases
@@ -2589,6 +2591,7 @@ module springbok_denc_tb;
   logic [127:0] hash_vectors [0:HASH_VECTORS-1];
 
   task automatic check_hash();
+    scoreboard.require_file("tests/cases/hash_check.hex");
     $readmemh("tests/cases/hash_check.hex", hash_vectors);
     for (int i = 0; i < HASH_VECTORS; i++) begin
       if (scoreboard.key_hash(hash_vectors[i][127:64]) != hash_vectors[i][63:0])
