@@ -426,7 +426,12 @@ proc clock_root {net} {
 # from the other registers' mean at SS moves to the nearest tree buffer of
 # the same clock, ungated, that arrives within 12 ps of that mean. Registers
 # behind clock gates stay where they are.
-proc rebalance_outlier_registers {clock limit patterns} {
+# Each buffer takes at most $per_buffer moved registers, all within $radius um.
+# Without these bounds, rebuild-4 hung 119 registers of lane 0's ingress,
+# 27 ps late, on one BUFx8 leaf 40 to 50 um away, whose 97 fF then gave them
+# 325 ps of slew and made them 150 ps late. A register with no such buffer
+# stays on its own leaf.
+proc rebalance_outlier_registers {clock limit patterns {per_buffer 4} {radius 25}} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -459,34 +464,48 @@ proc rebalance_outlier_registers {clock limit patterns} {
       }
     }
   }
+  set taken [dict create]
   set moved 0
+  set kept 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach register $registers {
     lassign $register iterm arrival
     if {abs($arrival - $mean) <= $limit} {
       continue
     }
+    if {$buffers eq {}} {
+      flow_fail "no tree buffer of $clock arrives within 12 ps of the mean"
+    }
     lassign [$iterm getAvgXY] found x y
     set best {}
     foreach inst $buffers {
+      if {[dict exists $taken $inst] && [dict get $taken $inst] >= $per_buffer} {
+        continue
+      }
       lassign [$inst getLocation] buffer_x buffer_y
       set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} {
+      if {$distance <= $radius * $dbu && ($best eq {} || $distance < [lindex $best 1])} {
         set best [list $inst $distance]
       }
     }
+    set name [[$iterm getInst] getName]
     if {$best eq {}} {
-      flow_fail "no tree buffer of $clock arrives within 12 ps of the mean"
+      puts "cts: $name stays [format %.1f [expr {$arrival - $mean}]] ps off the mean,\
+        no tree buffer with room within $radius um"
+      incr kept
+      continue
     }
     lassign $best inst distance
-    set name [[$iterm getInst] getName]
+    dict incr taken $inst
     $iterm disconnect
     $iterm connect [[$inst findITerm Y] getNet]
     puts "cts: $name from [format %.1f [expr {$arrival - $mean}]] ps off the mean\
-      to [$inst getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+      to [$inst getName], [format %.1f [expr {$distance / double($dbu)}]] um away"
     incr moved
   }
   estimate_parasitics -placement
-  puts "cts: $moved of [llength $registers] $clock registers moved, mean [format %.1f $mean] ps"
+  puts "cts: $moved of [llength $registers] $clock registers moved and $kept kept, mean\
+    [format %.1f $mean] ps"
 }
 
 set grouped {}
