@@ -305,7 +305,7 @@ target, rounded up                                   570
 
 Register groups whose clock is delayed on purpose are listed in one file, ``flow/springbok_denc/skew_groups.tcl``, which the top's clock script and ``make check-clock-tree`` both read. The only group is the reply crossbar's stage 2 registers (``u_reply_xbar/lrsp_*``), whose data arrive from the partitions across the spine. Two BUFx4 cells go ahead of each of their leaf nets, for a designed offset of 55 ps over the other registers' mean at SS, held within 20 ps (estimated by inserting the cells into the clock-tree database of rebuild-1, with placement parasitics). The second group is the lanes' ``key_ready`` registers. Their next state comes from ``key_valid`` at the west edge, while the placer puts them near the middle of the spine, and at global route their clock came 45 to 50 ps before the mean, so the path from the pin missed by 11 to 12 ps in two trials. One BUFx4 goes ahead of a leaf net of theirs only when that leaf's registers come less than 5 ps after the mean (the offset less its tolerance), for a designed offset of 25 ps within 20 ps. In route-top-3 every leaf took the buffer, and lane 0's register, 26 ps after the mean before it, stood 56 ps after it at sign-off, over the port skew limit of 50 ps; the group's file names for each group whether all its leaves or only the early ones take the cells. The check holds the skew limit and the insertion target over the registers outside the groups. Each group's mean offset must match its designed value within the tolerance and its own spread must stay within 80 ps, so unplanned skew still fails.
 
-After the groups are delayed, the top's clock script moves any register outside them that arrives more than 25 ps from the other registers' mean at SS (placement parasitics) to the nearest ungated tree buffer of ``clk`` that arrives within 12 ps of that mean. In route-top-4 the tree builder hung one counter register straight on a branch net, 34 ps before the mean at the tree, and one spine leaf behind a repeater of the net repair held ten registers 38 ps after it. At the own check these two stood 30 ps before and 54 ps after the mean, and the spread between them was the 84.4 ps that failed the 80 ps limit (arrivals read from that run's clock-tree and final databases). Registers behind clock gates are not moved.
+After the groups are delayed, the top's clock script moves any register outside them that arrives more than 25 ps from the other registers' mean at SS (placement parasitics) to the nearest ungated tree buffer of ``clk`` that arrives within 12 ps of that mean and stands within 25 um of it, at most four registers to a buffer. A register with no such buffer keeps its leaf. In route-top-4 the tree builder hung one counter register straight on a branch net, 34 ps before the mean at the tree, and one spine leaf behind a repeater of the net repair held ten registers 38 ps after it. At the own check these two stood 30 ps before and 54 ps after the mean, and the spread between them was the 84.4 ps that failed the 80 ps limit (arrivals read from that run's clock-tree and final databases). Registers behind clock gates are not moved. Without the two bounds, the clock tree of rebuild-4 hung 119 registers of lane 0's ingress, 27 ps late, on one leaf buffer 40 to 50 um away, whose load then made them about 150 ps late (runs/rebuild-4.rst).
 
 Port budgets
 ------------
