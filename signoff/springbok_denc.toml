@@ -67,6 +67,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# the reply crossbar's stage 2 registers are clocked 55 ps after the mean by
+# design (flow/springbok_denc/skew_groups.tcl), and the scan stitch can end a
+# chain on one of them, which then drives scan_out
+[[timing.offset]]
+name = ["u_reply_xbar/lrsp_*"]
+reason = "the reply crossbar's stage 2 registers form the designed late clock group of the implementation plan, section Clock trees (55 ps after the other registers' mean within 20 ps), for the replies that cross the spine from the partitions. They reach a block port only where the scan stitch ends a chain on one of them, through scan_out, whose output timing from the late clock is held by the setup and hold checks in both modes"
+
 # crossings between clk and pclk, named by the first register of each as the final netlist names it
 [[crossing]]
 scheme = "synchroniser"
