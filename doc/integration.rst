@@ -3,7 +3,7 @@ Springbok-DENC integration notes
 
 Springbok-DENC (``springbok_denc``) is an eight-lane dictionary encoder for ASAP7 at 1.0 GHz, delivered to the chip as one hard block. Each lane takes one 64-bit column value per cycle on the west edge and returns, in arrival order, a 13-bit code with first-occurrence and overflow flags on the east edge. Inside the block, eight copies of the hardened partition ``denc_shard`` stand in two rows of four on either side of a horizontal spine, and each partition holds four ``fakeram_256x64`` macros, 32 in all. Two instances of the block are placed beside the column-scan clusters.
 
-The block is signed off: release 1.0 (commit 621642c) was built by one ``make -j3 signoff`` from a clean clone, which ended SIGNOFF PASS at both levels with every own check passing, and its hand-off views by ``make views`` in the same clone (runs/release-1.0.rst). Every figure in these notes comes from that build unless it names another run: layout figures were printed by ``make integration-figures`` on its final databases, clock figures by ``make check-clock-tree``, and power, IR drop, port and slack figures by the sign-off command. Function, resets and budgets are those of the implementation plan and the interface specification.
+These notes describe rebuild-4 (runs/rebuild-4.rst), the clean build of the current design, which is release 1.0 with the counter snapshot fix in the top's RTL and the bounded move of outlier clock registers in the top's clock script. The partition was built by ``make gds-shard``, and the top by ``make gds-top`` and ``make signoff`` in a clean clone, which also ran the own checks. The hand-off views were written by ``make views`` in the same clone, and their manifests name commit 0ac8ef3. @SIGNOFF@ Every figure in these notes comes from rebuild-4 unless it names another run. Layout figures were printed by ``make integration-figures`` on its final databases and clock figures by ``make check-clock-tree``. Power, IR drop, port and slack figures come from a second run of the top's sign-off command, with the sign-off configuration of commit ef1c073 (section Port budgets). The partition's final netlist and sign-off figures are byte for byte those of release 1.0 (commit 621642c, runs/release-1.0.rst), so every partition figure is release 1.0's. Function, resets and budgets are those of the implementation plan and the interface specification.
 
 Outline and placement
 ---------------------
@@ -13,7 +13,7 @@ Outline and placement
    :widths: 30 70
 
    * - Item
-     - Value (final database of release 1.0)
+     - Value (final database of rebuild-4)
    * - Outline
      - 439.344 by 321.570 um, 141,279.9 um2 (1.37:1)
    * - Core
@@ -83,7 +83,7 @@ The origin (the lower-left corner of the placed outline) must lie on the site an
 Pins
 ----
 
-Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner, measured on the final database of release 1.0. Under MX a y coordinate becomes 321.570 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
+Every signal pin is a rectangle 0.024 um wide and 0.192 um deep at the edge, centred on a track of its layer. Coordinates are pin centres in R0 from the block's lower-left corner, measured on the final database of rebuild-4. Under MX a y coordinate becomes 321.570 um minus y. Buses run lowest bit first, from south to north on the west and east edges and from west to east on the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -169,19 +169,35 @@ The block has two clocks, ``clk`` for the core and ``pclk`` for the APB register
    * - ``clk``
      - 1.0 ns, 10.0 ns
      - 3,844 in the top
-     - 448.6 / 479.4 / 507.7 ps
-     - 280.1 / 304.5 / 332.8 ps
+     - 461.0 / 491.9 / 520.8 ps
+     - 286.1 / 314.1 / 342.6 ps
    * - ``pclk``
      - 10.0 ns, 10.0 ns
      - 50
-     - 207.7 / 223.8 / 228.9 ps
-     - 132.8 / 147.9 / 151.9 ps
+     - 227.9 / 233.9 / 247.5 ps
+     - 147.3 / 151.8 / 165.1 ps
 
-The insertion delays are late arrivals with the constraints' derates, from ``make check-clock-tree`` on the final databases of release 1.0, and the register counts come from ``make integration-figures``. The ``clk`` insertion delays leave out the two register groups that are clocked late by design (implementation plan, section Clock trees), although the register count includes them. The reply crossbar's 160 stage 2 registers arrive 53.7 ps after the other registers' mean at SS (511.5 to 542.7 ps), and the eight lanes' ``key_ready`` registers 30.8 ps after it (493.5 to 518.1 ps). At FF the offsets are 30.1 and 19.6 ps.
+The insertion delays are late arrivals with the constraints' derates, from ``make check-clock-tree`` on the final databases of rebuild-4, and the register counts come from ``make integration-figures``. The ``clk`` insertion delays leave out the two register groups that are clocked late by design (implementation plan, section Clock trees), although the register count includes them. The reply crossbar's 160 stage 2 registers arrive 54.5 ps after the other registers' mean at SS (531.9 to 560.2 ps), and the eight lanes' ``key_ready`` registers 22.0 ps after it (501.5 to 525.8 ps). At FF the offsets are 30.5 and 13.3 ps.
 
-The partitions' registers are not counted in the ``clk`` row either. Their clock pins are reached over a trunk of their own at 240.4 to 243.5 ps at SS (155.2 to 160.1 ps at FF), and each partition's tree adds 220.6 to 256.3 ps at SS (register mean 235.3 ps; 139.0 ps at FF). The partitions' registers then stand 3.7 to 0.6 ps before the top's register mean at SS and 10.3 to 5.4 ps before it at FF (limit 50 ps).
+The partitions' registers are not counted in the ``clk`` row either. Their clock pins are reached over a trunk of their own at 268.0 to 299.7 ps at SS (180.3 to 208.1 ps at FF), and each partition's tree adds 220.6 to 256.3 ps at SS (register mean 235.3 ps; 139.0 ps at FF). The partitions' registers then stand 11.5 to 43.1 ps after the top's register mean at SS and 5.2 to 32.9 ps after it at FF (limit 50 ps).
 
-The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). That mean takes each register's arrival midway between its early and late value, so it lies below the late arrivals of the table. The sign-off command reads it as 449.0 ps at SS and 285.7 ps at FF for ``clk``, and 208.1 ps at SS and 137.7 ps at FF for ``pclk``. The chip's clock must therefore reach the block's ``clk`` pin 449.0 ps at SS (285.7 ps at FF) ahead of the chip registers that exchange data with the block, and its ``pclk`` pin 208.1 ps at SS (137.7 ps at FF) ahead of the chip's APB registers. Any difference between the chip's clock advance and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target and within the top's own target of 570 ps (implementation plan, section Clock trees).
+The constraints define ``clk`` and ``pclk`` at the pins with no source latency, and every port budget counts from the clock arrival at the block's register nearest the mean (section Port budgets). That mean takes each register's arrival midway between its early and late value, so it lies below the late arrivals of the table. The sign-off command reads it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Mean arrival at SS
+     - Mean arrival at FF
+   * - ``clk``
+     - 460.7 ps
+     - 294.7 ps
+   * - ``pclk``
+     - 218.4 ps
+     - 141.8 ps
+
+The chip's clock must therefore reach the block's ``clk`` pin by these times ahead of the chip registers that exchange data with the block, and its ``pclk`` pin by these times ahead of the chip's APB registers. Any difference between the chip's clock advance and these figures, in either corner, is lost from the port budgets. The ``clk`` insertion delay is over the implementation plan's 350 ps target and within the top's own target of 570 ps (implementation plan, section Clock trees).
 
 ``pclk`` is asynchronous to ``clk``. Every crossing between them passes a two-flop synchronizer inside the block or is qualified by one (interface specification, section Clock-domain crossings). The chip needs no phase relation between the two clocks.
 
@@ -212,7 +228,7 @@ The constraints bound the path from ``rst_n`` to its synchronizer by one ``clk``
 Port budgets
 ------------
 
-Port delays count from the clock arrival at the block's register nearest the mean arrival of its clock. An input budget is the time that the chip may use from that edge to the block's pin, and an output budget is the time that the chip needs from the pin to its capturing register. Minimum delays are 0 on every port. The sign-off command requires every port register to stand within 50 ps of that mean. The budgets hold for a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each port. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets, in both modes. The figures are those of the constraints (constraints/springbok_denc_func.sdc, constraints/springbok_denc_shift.sdc and constraints/springbok_denc_common.sdc) and of the interface specification, section Top-level ports.
+Port delays count from the clock arrival at the block's register nearest the mean arrival of its clock. An input budget is the time that the chip may use from that edge to the block's pin, and an output budget is the time that the chip needs from the pin to its capturing register. Minimum delays are 0 on every port. The sign-off command requires every port register to stand within 50 ps of that mean, unless its configuration lists the register's group as an offset. The budgets hold for a ``BUFx4_ASAP7_75t_R`` driving each input and a load of 5 fF on each port. Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets, in both modes. The figures are those of the constraints (constraints/springbok_denc_func.sdc, constraints/springbok_denc_shift.sdc and constraints/springbok_denc_common.sdc) and of the interface specification, section Top-level ports.
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +279,40 @@ Port delays count from the clock arrival at the block's register nearest the mea
      - held at 0
      - held at 1
 
-In release 1.0 no port meets logic without a buffer between, every port register stands within 47.0 ps of its clock's mean at SS (limit 50 ps), the smallest hold slack is +16.0 ps at FF, from ``key_data[117]``, and the smallest setup slack +33.5 ps at SS, from ``key_valid[7]`` (sign-off command). Each partition input's slew is within the partition views' 80 ps; the closest is partition 1's ``key_data[29]`` at 79.45 ps at SS (section Open items).
+No port meets logic without a buffer between. The sign-off command gives the following figures at the ports and across the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Value
+     - Where
+   * - Port registers' distance from their clock's mean at SS
+     - at most 29.6 ps (limit 50 ps)
+     - every port register but the two named below, the farthest being lane 2's ``key_ready`` register
+   * - Smallest setup slack on a port path
+     - +50.4 ps at SS
+     - from ``key_valid[7]`` into lane 7's ingress
+   * - Smallest hold slack on a port path
+     - +15.3 ps at FF
+     - from ``key_data[65]`` into lane 1's ingress
+   * - Smallest setup slack in the block
+     - +34.3 ps at SS
+     - inside the request crossbar
+   * - Smallest hold slack in the block
+     - +10.4 ps at FF
+     - from lane 2's ingress to partition 2's ``key_data[50]``
+   * - Partition input slew, closest to the partition views' 80 ps
+     - 71.65 ps at SS
+     - partition 6's ``sreq_tag[49]``
+
+Two port registers stand farther from the mean. The scan stitch ends chains 2 and 3 on two registers of the reply crossbar's stage 2 (``u_reply_xbar/lrsp_code``), which drive ``scan_out[2]`` and ``scan_out[3]``. That group is clocked late by design (section Clocks), and the two registers stand 53.6 and 58.4 ps after the ``clk`` mean at SS. The top's sign-off configuration therefore lists the group as an offset (``[[timing.offset]]`` in signoff/springbok_denc.toml), and the sign-off command does not hold its registers to the mean. Their output paths are timed from the late clock and meet setup by at least +136.7 ps at SS and hold by at least +124.6 ps at FF in both modes, so the budgets of ``scan_out[2]`` and ``scan_out[3]`` hold as for the other ports.
 
 Power
 -----
 
-The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final database of release 1.0 as below.
+The block exposes VDD and VSS only as vertical M9 straps, 1.6 um wide, one every 10.8 um with VSS and VDD alternating, which gives each net a pitch of 21.6 um. They are specified in the top's grid script (flow/springbok_denc/pdn.tcl) with an offset of 5.0 um, and were measured on the final database of rebuild-4 as below.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +366,7 @@ Inside the block, the M9 straps are joined by V8 arrays (cut pitch 0.114 um) to 
 
    * - Layer
      - Direction
-     - Top (release 1.0)
+     - Top (rebuild-4)
      - Partition (release 1.0)
    * - M9
      - vertical
@@ -351,11 +395,11 @@ The chip connects to the block on M9 only, and it must join every VDD and VSS sh
      - Value
      - Run
    * - Power at TT (0.70 V)
-     - 283.5 mW, of which 262.3 mW in the eight partitions at 32.79 mW each (estimate, with each macro assumed to draw 2.0 mW)
-     - sign-off command, release 1.0
+     - 283.2 mW, of which 262.3 mW in the eight partitions at 32.79 mW each (estimate, with each macro assumed to draw 2.0 mW)
+     - sign-off command, rebuild-4
    * - Static drop, top grid
      - 0.71% on VDD, 1.02% on VSS (limit 2%)
-     - sign-off command, release 1.0
+     - sign-off command, rebuild-4
    * - Static drop, partition
      - 0.62% on VDD, 0.63% on VSS (limit 1%)
      - sign-off command, release 1.0
@@ -372,9 +416,9 @@ Inside the block, no cell stands within 2.160 um of the edge. The nearest rows s
 Scan chains
 -----------
 
-The block has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 15 are clocked by ``clk``. Chain k runs through the top's own ``clk`` registers in the column of partition k / 2 (the southern half of the column for the lower partition, the northern half for the upper one), then through chain k mod 2 of ``u_shard`` k / 2, and ends on the top register of its segment nearest the ``scan_out`` pin. Chain 16 holds the 50 ``pclk`` registers. Chains are shifted in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 10 ns), and ``scan_en`` and ``test_mode`` are held at 0 in ``func``. No other test mode is constrained.
+The block has 17 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chains 0 to 15 are clocked by ``clk``. Chain k runs through the top's own ``clk`` registers in the column of partition k / 2 (the southern half of the column for the lower partition, the northern half for the upper one), then through chain k mod 2 of ``u_shard`` k / 2, and ends on the top register of its segment nearest the ``scan_out`` pin. Chains 2 and 3 end on registers of the reply crossbar's late clock group (section Port budgets). Chain 16 holds the 50 ``pclk`` registers. Chains are shifted in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` and ``pclk`` at 10 ns), and ``scan_en`` and ``test_mode`` are held at 0 in ``func``. No other test mode is constrained.
 
-The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-figures`` on the final databases of release 1.0. The block holds 34,958 scan flops, 3,894 in the top and 3,883 in each partition (two chains of 1,942 and 1,941). ``make check-scan-top`` and ``make check-scan-shard`` shifted every chain of release 1.0.
+The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-figures`` on the final databases of rebuild-4. The block holds 34,958 scan flops, 3,894 in the top and 3,883 in each partition (two chains of 1,942 and 1,941). ``make check-scan-top`` and ``make check-scan-shard`` shifted every chain of rebuild-4.
 
 .. list-table::
    :header-rows: 1
@@ -387,44 +431,44 @@ The lengths were traced from ``scan_in`` to ``scan_out`` by ``make integration-f
      - Length
    * - 0, 1
      - ``clk``
-     - 209, 208
+     - 234, 234
      - ``u_shard0`` chains 0, 1
-     - 2,151, 2,149
+     - 2,176, 2,175
    * - 2, 3
      - ``clk``
-     - 400, 399
+     - 379, 378
      - ``u_shard1`` chains 0, 1
-     - 2,342, 2,340
+     - 2,321, 2,319
    * - 4, 5
      - ``clk``
-     - 303, 303
+     - 307, 306
      - ``u_shard2`` chains 0, 1
-     - 2,245, 2,244
+     - 2,249, 2,247
    * - 6, 7
      - ``clk``
-     - 50, 49
+     - 42, 41
      - ``u_shard3`` chains 0, 1
-     - 1,992, 1,990
+     - 1,984, 1,982
    * - 8, 9
      - ``clk``
-     - 209, 209
+     - 235, 234
      - ``u_shard4`` chains 0, 1
-     - 2,151, 2,150
+     - 2,177, 2,175
    * - 10, 11
      - ``clk``
-     - 400, 400
+     - 379, 379
      - ``u_shard5`` chains 0, 1
-     - 2,342, 2,341
+     - 2,321, 2,320
    * - 12, 13
      - ``clk``
-     - 303, 303
+     - 307, 306
      - ``u_shard6`` chains 0, 1
-     - 2,245, 2,244
+     - 2,249, 2,247
    * - 14, 15
      - ``clk``
-     - 50, 49
+     - 42, 41
      - ``u_shard7`` chains 0, 1
-     - 1,992, 1,990
+     - 1,984, 1,982
    * - 16
      - ``pclk``
      - 50
@@ -443,7 +487,7 @@ The flow reads the ASAP7 platform through a copy at build/kit/asap7, from which 
 - It fails if any file of the copy, compressed Liberty and GDS included, still names the macro.
 - It replaces an existing copy only when the contents differ, to avoid disturbing runs that read it.
 
-It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in the synthesized, scan and final netlists of either level in release 1.0. Chip-level runs that read the block should read the platform through the same copy.
+It is run by ``make kit``, with ``FLOW_HOME`` set to the directory that holds platforms/asap7. Every flow step depends on it, and it runs again when the script or ``FLOW_HOME`` changes. ``make check-withdrawn`` confirms that no netlist of either level contains ``fakeram_256x128``, and it found none in the synthesized, scan and final netlists of either level in rebuild-4. Chip-level runs that read the block should read the platform through the same copy.
 
 Typical-only SRAM views
 -----------------------
@@ -453,24 +497,25 @@ Typical-only SRAM views
 Open items
 ----------
 
-Release 1.0 signs off at both levels with an empty pending list, and every own check passes (runs/release-1.0.rst). The following stay open as limits or weaknesses of the block, not as misses:
+The following stay open as limits or weaknesses of the block, not as misses:
 
-- The slew at partition 1's ``key_data[29]`` is 79.45 ps at SS against the partition views' 80 ps input limit, a margin of 0.55 ps, behind a BUFx24 driver that the routed ECO cannot size further. It was the same in eco-3. A change of the top's routing can put it over; a repeater nearer the partition pin would give it room.
+- The partition inputs' slew margin depends on the top's routing. In release 1.0, partition 1's ``key_data[29]`` came within 0.55 ps of the partition views' 80 ps limit, behind a BUFx24 driver that the routed ECO could not size further. In rebuild-4 the closest input keeps 8.35 ps (section Port budgets), but another route of the top can bring a pin near the limit again. A repeater nearer the partition pin would give it room.
+- The scan stitch ends chains 2 and 3 on registers of the reply crossbar's late clock group, which the top's sign-off configuration lists as an offset (section Port budgets). Keeping the designed groups off the chain ends would remove the exception and needs a new top placement.
 - Every slack through a macro path is an estimate (section Typical-only SRAM views).
-- The ``clk`` insertion delay, 448.6 to 507.7 ps at SS, is over the implementation plan's 350 ps target and within the top's own 570 ps target; the chip's clock advance must match the mean arrivals of section Clocks.
+- The ``clk`` insertion delay, 461.0 to 520.8 ps at SS, is over the implementation plan's 350 ps target and within the top's own 570 ps target. The chip's clock advance must match the mean arrivals of section Clocks.
 - The sign-off deck ran on 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
 - The orientations and the origin grid, the connection of the chip grid to the M9 pins and routing over the block have not been tried in a chip floorplan.
 
 Sources and checks
 ------------------
 
-The following were read for this version of the notes: the README, the implementation plan (sections Clock trees, Port budgets, Floorplan and Power), runs/release-1.0.rst, runs/eco-3.rst, signoff/pending, the top's constraints and the sign-off command's SDC procedures for the mean clock arrival, which they source, the grid scripts of both levels, the top's chain script, the top's sign-off configuration, and scripts/integration_figures.tcl, scripts/clock_tree.tcl and scripts/flat_timing.tcl.
+For this version of the notes, the following were read: runs/release-1.0.rst, the implementation plan (section Clock trees), the top's sign-off configuration (signoff/springbok_denc.toml) and the messages of commits 0ac8ef3 and ef1c073, the sign-off command's description of its timing checks, scripts/clock_tree.tcl, and the output of rebuild-4's targets below.
 
-The figures come from the following targets, all run on the final databases of release 1.0 in its clone:
+The figures come from the following targets, all run on the final databases of rebuild-4 in its clone:
 
-- ``make integration-figures`` gave the outline, grid, routing layers, pins, lane windows, spine, origin grid, mirror offset, supply shapes and straps, row clearances, register counts and scan chain lengths. Against route-top-5's databases, which the previous version of these notes used, only the scan chains' top segments and the routed wire lengths differ.
+- ``make integration-figures`` gave the outline, grid, routing layers, pins, lane windows, spine, origin grid, mirror offset, supply shapes and straps, row clearances, register counts and scan chain lengths. Against release 1.0, of the figures quoted here only the scan chains' top segments differ.
 - ``make check-clock-tree`` at SS and FF gave the insertion delays, the designed groups and the partitions' balance, and the partition's own tree.
-- The sign-off runs of both levels gave power, IR drop, the mean clock arrivals, the port figures, slack and the verdicts.
+- The top's sign-off runs gave power, IR drop, the mean clock arrivals, the port figures and slack. The partition's sign-off figures are those of release 1.0.
 - ``make check-flat-timing``, ``make check-scan-shard``, ``make check-scan-top`` and ``make check-withdrawn`` gave the flat timing, scan shift and withdrawn-macro results.
 - ``make views`` and ``make check-views`` gave the hand-off views and their agreement with each other and with routed timing (section Kit set-up names how the kit copy is made).
 
