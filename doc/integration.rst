@@ -3,7 +3,7 @@ Springbok-DENC integration notes
 
 Springbok-DENC (``springbok_denc``) is an eight-lane dictionary encoder for ASAP7 at 1.0 GHz, delivered to the chip as one hard block. Each lane takes one 64-bit column value per cycle on the west edge and returns, in arrival order, a 13-bit code with first-occurrence and overflow flags on the east edge. Inside the block, eight copies of the hardened partition ``denc_shard`` stand in two rows of four on either side of a horizontal spine, and each partition holds four ``fakeram_256x64`` macros, 32 in all. Two instances of the block are placed beside the column-scan clusters.
 
-These notes describe rebuild-4 (runs/rebuild-4.rst), the clean build of the current design, which is release 1.0 with the counter snapshot fix in the top's RTL and the bounded move of outlier clock registers in the top's clock script. The partition was built by ``make gds-shard``, and the top by ``make gds-top`` and ``make signoff`` in a clean clone, which also ran the own checks. The hand-off views were written by ``make views`` in the same clone, and their manifests name commit 0ac8ef3. @SIGNOFF@ Every figure in these notes comes from rebuild-4 unless it names another run. Layout figures were printed by ``make integration-figures`` on its final databases and clock figures by ``make check-clock-tree``. Power, IR drop, port and slack figures come from a second run of the top's sign-off command, with the sign-off configuration of commit ef1c073 (section Port budgets). The partition's final netlist and sign-off figures are byte for byte those of release 1.0 (commit 621642c, runs/release-1.0.rst), so every partition figure is release 1.0's. Function, resets and budgets are those of the implementation plan and the interface specification.
+These notes describe rebuild-4 (runs/rebuild-4.rst), the clean build of the current design, which is release 1.0 with the counter snapshot fix in the top's RTL and the bounded move of outlier clock registers in the top's clock script. The partition was built by ``make gds-shard``, and the top by ``make gds-top`` and ``make signoff`` in a clean clone, which also ran the own checks. The hand-off views were written by ``make views`` in the same clone, and their manifests name commit 0ac8ef3. The build signs off at both levels: SIGNOFF PASS denc_shard (28 passed) and SIGNOFF PASS springbok_denc (29 passed), with every own check passing. Every figure in these notes comes from rebuild-4 unless it names another run. Layout figures were printed by ``make integration-figures`` on its final databases and clock figures by ``make check-clock-tree``. Power, IR drop, port and slack figures come from a second run of the top's sign-off command, with the sign-off configuration of commit ef1c073 (section Port budgets). The partition's final netlist and sign-off figures are byte for byte those of release 1.0 (commit 621642c, runs/release-1.0.rst), so every partition figure is release 1.0's. Function, resets and budgets are those of the implementation plan and the interface specification.
 
 Outline and placement
 ---------------------

@@ -51,6 +51,9 @@ eco1-4 run 9 top    5ab6532+   final, extracted  -77.4     -1341.4   +31/+12   0
 clean-1.1 part.     f504615    sign-off run      +4.8      0.0       +17/+7    0          0     26,696
 clean-1.1 top       97351b0    sign-off run      +42.6     0.0       +33/+14   0          0     28,832
 clean-1.1 ECO top   cd89796    final, extracted  -102.7    -799.0    +35/+15   0          0     not counted
+rebuild-4 part.     9d4985b    sign-off run      +4.8      0.0       +17/+7    0          0     26,696
+rebuild-4 top 1     53db4c4    global route      -15.0     -91.9     +38/-24   0          n/a   stopped
+rebuild-4 top       0ac8ef3    sign-off run      +34.3     0.0       +41/+10   0          0     28,149
 =================== ========== ================= ========= ========= ========= ========== ===== ================
 
-Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst, trials-4.rst, route-3.rst, route-top-2.rst, route-4.rst, route-top-3.rst, route-5.rst, route-top-4.rst, rebuild-2.rst, route-top-5.rst, rebuild-3.rst, eco-3.rst, release-1.0.rst, eco1-1.rst, eco1-2.rst, eco1-3.rst, eco1-4.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database; for route-4 and route-top-3 it is that commit with the final stage taken from the routed database, and for route-top-4 that commit's routed ECO on a top whose earlier stages came from route-top-3 and 9875db6. The eco1 rows are the release 1.1 ECO on release 1.0's routed top, each run with the scripts of its commit; eco1-3's slack, total and hold are those of its last global-route round and its DRC the router's count when the detailed route was stopped. The eco1-4 and clean-1.1 ECO rows give the final stage's figures on the extracted wires before its repair round, and run 9's commit is 5ab6532 with run 9's placement and global route (9cd6522); clean-1.1 is one clean build in phases (runs/eco1-4.rst, section Clean build). A commit marked * is that commit's routed ECO and final stage on rebuild-3's routed top (41e4988).
+Records: synth-depth.rst, place-1.rst, cts-trial.rst, place-2.rst, cts-2.rst, route-1.rst, route-2.rst, signoff-1.rst, eco-1.rst, cts-top-1.rst, cts-top-2.rst, signoff-2.rst, eco-2.rst, route-top-1.rst, signoff-top-1.rst, trials-3.rst, rebuild-1.rst, trials-4.rst, route-3.rst, route-top-2.rst, route-4.rst, route-top-3.rst, route-5.rst, route-top-4.rst, rebuild-2.rst, route-top-5.rst, rebuild-3.rst, eco-3.rst, release-1.0.rst, eco1-1.rst, eco1-2.rst, eco1-3.rst, eco1-4.rst, rebuild-4.rst. DRC is the deck's count of markers in rules that stock blocks do not break; after routing it is the router's own count. Hold is the worst hold slack in ps at SS and FF. A commit marked + is that commit with the clock tree and global route scripts that the next commit adds, run from its placed database; for route-4 and route-top-3 it is that commit with the final stage taken from the routed database, and for route-top-4 that commit's routed ECO on a top whose earlier stages came from route-top-3 and 9875db6. The eco1 rows are the release 1.1 ECO on release 1.0's routed top, each run with the scripts of its commit; eco1-3's slack, total and hold are those of its last global-route round and its DRC the router's count when the detailed route was stopped. The eco1-4 and clean-1.1 ECO rows give the final stage's figures on the extracted wires before its repair round, and run 9's commit is 5ab6532 with run 9's placement and global route (9cd6522); clean-1.1 is one clean build in phases (runs/eco1-4.rst, section Clean build). rebuild-4 top 1 is the first top run of rebuild-4, whose global-route stage stopped the flow, and rebuild-4 top is the top rebuilt from its clock tree at 0ac8ef3, signed off with the configuration of ef1c073 (runs/rebuild-4.rst). A commit marked * is that commit's routed ECO and final stage on rebuild-3's routed top (41e4988).

@@ -57,16 +57,16 @@ springbok_denc,bench_workload_miss_stalled_lane_cycles_percent,40.3
 springbok_denc,bench_workload_mixed_max_latency_cycles,76
 springbok_denc,bench_workload_mixed_mean_latency_cycles,31.37
 springbok_denc,bench_workload_start_ns,301.2
-springbok_denc,cell_area_um2,3822.22
+springbok_denc,cell_area_um2,3764.5
 springbok_denc,core_area_um2,138011
 springbok_denc,die_area_um2,141280
 springbok_denc,excepted_endpoints,270
 springbok_denc,exceptions,12
-springbok_denc,hold_slack_ns,0.015991
+springbok_denc,hold_slack_ns,0.010356
 springbok_denc,max_delays_ns,11
 springbok_denc,period_ns,1
-springbok_denc,power_mw,283.541
-springbok_denc,setup_slack_ns,0.033547
-springbok_denc,synth_cells,16933
+springbok_denc,power_mw,283.178
+springbok_denc,setup_slack_ns,0.03427
+springbok_denc,synth_cells,16779
 springbok_denc,timed_endpoints,19120
-springbok_denc,wire_length_um,480505
+springbok_denc,wire_length_um,482237
