@@ -12,7 +12,7 @@ Rebuild-4's figures come from one clean build (runs/rebuild-4.rst): a fresh clon
 
 Release 1.0 (commit 621642c, doc/release-1.0.rst) stays signed off and released as recorded, with the snapshot fault above. Release 1.1, the functional ECO of the request crossbar on release 1.0's routed top, is deferred and not signed off (runs/eco1-4.rst). Its scripts, patches and configuration stay in the tree (scripts/eco.mk, flow/springbok_denc/eco1*, eco/, signoff/springbok_denc_eco1.toml) and run at commit 9d4985b. Since commit 537a8e1 make neither includes nor runs them and CI does not reach them, because the top that make now builds is not release 1.0's.
 
-Earlier records: release 1.0 (runs/release-1.0.rst), clean-1.1 and the ECO runs (runs/eco1-1.rst to runs/eco1-4.rst), rebuild-3 and eco-3, rebuild-2 and route-top-5. `make test` passed with an empty HOME on clean clones of d8300d1 (7 of 7, 8 minutes) and of 0ac8ef3 (7 of 7, 8 minutes), and on @CIFINAL@; later commits change only this README and the records in runs/.
+Earlier records: release 1.0 (runs/release-1.0.rst), clean-1.1 and the ECO runs (runs/eco1-1.rst to runs/eco1-4.rst), rebuild-3 and eco-3, rebuild-2 and route-top-5. `make test` passed with an empty HOME on clean clones of d8300d1 (7 of 7, 8 minutes) and of 0ac8ef3 (7 of 7, 8 minutes), and of 16a0427 (7 of 7, 7 minutes); later commits change only this README and the records in runs/.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1, G1 and S1 in doc/design_review.rst):
 - The counter snapshot is loaded only as its ack rises, with zeros during core reset, so it is held while the ack is high (rebuild-4). The top synthesizes to 16,779 cells.
@@ -35,6 +35,8 @@ Changes since rebuild-1 (RTL changes each with its reason in the commit message,
 
 Open (signoff/pending is empty; these are limits and weaknesses, not misses of the sign-off command):
 - The partitions' input slews are within the views' 80 ps at SS in rebuild-4, the closest `u_shard6/sreq_tag[49]` at 71.65 ps. In release 1.0 partition 1's `key_data[29]` passed by 0.55 ps behind a BUFx24 that the routed ECO cannot size further. The ECO places no repeater nearer a partition pin, so another route can bring back such a margin.
+- The scan stitch can end a chain on a register of a designed late clock group. In rebuild-4 chains 2 and 3 end on two registers of the reply crossbar's stage 2, 53.6 and 58.4 ps after the `clk` mean at SS, so they drive `scan_out[2]` and `scan_out[3]` in `func`. The top's sign-off configuration lists the group as a designed offset, and those ports' slacks pass in both modes. Keeping the groups off the chain ends needs a new top placement and was not done.
+- In rebuild-4 the partitions' registers stand up to 43.1 ps after the top's register mean at SS (partitions 2 and 6), 6.9 ps inside the own check's 50 ps, where release 1.0 had them within 3.7 ps. Flat hold at FF is +2.9 ps (release 1.0: +8.3 ps).
 - The top misses the plan's 350 ps insertion target by design and is held to its own 570 ps target (implementation plan, section Clock trees).
 - Mutant survivors: two of the partition's (a constant bit of the hash rows and bit 62 of the lane's key register) change only tag bits of every key's hash, which reach no port, so no bench test can catch them; the argument and a yosys proof of the relabelling on `denc_hash` are in runs/route-5.rst, not a proof over the whole block. At `--seed 2` a stuck claimed-way bit in partition 0 survives at the top, since it changes no port (ways fill in order).
 - The snapshot's hold rule rests on the simulation-only assertion `snapshot_held` and on the bench: the sign-off command's crossing check finds the qualified crossing but does not judge data stability, and RTL simulation cannot show a capture inside a switching window. The bench's own check of a counter read's value cannot see the release 1.0 fault, since in simulation the word is either 0 or the count.
