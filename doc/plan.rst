@@ -194,7 +194,7 @@ Reply crossbar
 
 Every shard presents its reply head (stage 1) with the destination lane. For each destination lane a round-robin arbiter chooses among the heads for that lane, and the winner moves into the lane's stage 2 register at the top. The loser stays at the head of its queue.
 
-The arbiter is copied in every partition and at every destination lane of the top. Each copy sees the same head valid and lane bits of all eight shards (``srsp_head_valid``, ``srsp_head_lane``) and keeps the same round-robin pointers, so a partition knows in the same cycle whether its head won and pops it, while the top moves the winner's data. The pointer of lane d moves to the winner plus one after every grant to lane d, and is 0 after reset. The copies agree only if every core register leaves reset at the same edge, which the reset pipeline guarantees (section Resets).
+The arbiter is copied in every partition and at every destination lane of the top. Each copy sees the same head valid and lane bits of all eight shards (``srsp_head_valid``, ``srsp_head_lane``) and keeps the same round-robin pointers, so a partition knows in the same cycle whether its head won and pops it, while the top moves the winner's data. The pointer of lane d moves to the winner plus one after every grant to lane d, and is 0 after reset. The copies agree only if all of them leave reset at the same edge, which the reset pipeline guarantees (section Resets).
 
 A lane takes one reply per cycle, and its ROB and PMT entries exist before the request is sent, so every reply is absorbed once it wins. A request enters the SRAM pipeline only with a reply slot reserved, so the pipeline never stalls with read data in flight.
 
@@ -260,7 +260,7 @@ Resets
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain, since no ASAP7 scan flop has an asynchronous reset and every register uses a synchronous reset. In ``test_mode`` each synchronizer output is replaced by its reset pin.
 
-The core reset leaves the synchronizer, passes one register at the top and one register at the input of each partition (or a second register at the top for the top's own logic), so every core register leaves reset at the same edge. This equality keeps the copies of the reply arbiter in step.
+The core reset leaves the synchronizer, passes one register at the top and one register at the input of each partition (or a second register at the top for the top's own logic), so every core register leaves reset at the same edge, apart from the lanes' ``key_ready`` registers. Those take the synchronizer's output directly (the ingress's ready reset), so they enter and leave reset two edges before the other core registers: ``key_ready`` is 0 from the third edge of a core reset, and ``code_valid`` from the fifth. A ``key_ready`` register that leaves reset early stays 0, since the clear sequencer keeps the intake closed until the sweep ends. The equality of the other core registers keeps the copies of the reply arbiter in step.
 
 ================== ======================== ===========================================================================
 Reset              Minimum length           What it does alone

@@ -44,7 +44,8 @@ module springbok_denc (
 
   assign core_reset_source_n = test_mode ? rst_n : core_reset_synced_n;
 
-  // partitions register their reset once more, so every core register leaves reset at one edge
+  // partitions register their reset once more, so every core register leaves reset at one edge,
+  // apart from the lanes' key_ready registers, which take core_reset_source_n (denc_ingress)
   always_ff @(posedge clk) begin
     shard_rst_n <= core_reset_source_n;
     rst_core_n <= shard_rst_n;
