@@ -8,7 +8,7 @@ Springbok-DENC is the eight-lane distributed dictionary encoder of a scale-out a
 
 **The current design is rebuild-4: release 1.0 with the counter snapshot fix, laid out again from its RTL, and it signs off at both levels.** In release 1.0 a core reset cleared the counter snapshot while the register file could be loading a word from it across the clock crossing, so a counter read with `rst_n` falling during its handshake could return a word of old bits and zeros (doc/design_review.rst, row S1). Commit 5e30eaf changes only `denc_counters`: the snapshot is loaded only as its ack rises, with zeros during core reset, and a simulation-only assertion checks that it never changes while the ack is high. `test=resets` now starts a core reset at every cycle of a counter read's handshake, and on release 1.0's counters the assertion fires for 29 of them (runs/rebuild-4.rst). The partition does not contain the counters, and its netlists and figures equal release 1.0's.
 
-Rebuild-4's figures come from one clean build (runs/rebuild-4.rst): a fresh clone with an empty build folder, whose make ran in phases at commits 9d4985b, 53db4c4 and 0ac8ef3, since the RTL and then the top's clock script changed while it ran (make redoes a stage only when the content of its inputs changes, and the last phase rebuilt the top from its clock tree). The partition's run ended **SIGNOFF PASS denc_shard** (28 passed, `lock` included). The top's first run failed one item, the port skew at SS (58.4 ps against 50), on two registers of the reply crossbar's designed late clock group that the scan stitch had made the last registers of chains 2 and 3. Commit ef1c073 lists that group as a designed offset (`[[timing.offset]]` with its reason), and the top's run on the same databases then ended **SIGNOFF PASS springbok_denc** (29 passed; `lock`, the deck, IR drop, levels and die-area goals included). Every own check passed, each also missing on its bad input. `make views`, `make check-views` (pass), `make check-views-cases` (a miss on each bad view), `make integration-figures` and `make latency` ran in the same clone. signoff/pending is empty. Commits after ef1c073 change only the records, this README and the documents in doc/, and their figures come from that build. The release bars (`signoff run --release`) were not run on rebuild-4.
+Rebuild-4's figures come from one clean build (runs/rebuild-4.rst): a fresh clone with an empty build folder, whose make ran in phases at commits 9d4985b, 53db4c4 and 0ac8ef3, since the RTL and then the top's clock script changed while it ran (make redoes a stage only when the content of its inputs changes, and the last phase rebuilt the top from its clock tree). The partition's run ended **SIGNOFF PASS denc_shard** (28 passed, `lock` included). The top's first run failed one item, the port skew at SS (58.4 ps against 50), on two registers of the reply crossbar's designed late clock group that the scan stitch had made the last registers of chains 2 and 3. Commit ef1c073 lists that group as a designed offset (`[[timing.offset]]` with its reason), and the top's run on the same databases then ended **SIGNOFF PASS springbok_denc** (29 passed; `lock`, the deck, IR drop, levels and die-area goals included). Every own check passed, each also missing on its bad input. `make views`, `make check-views` (pass), `make check-views-cases` (a miss on each bad view), `make integration-figures` and `make latency` ran in the same clone. signoff/pending is empty. Commits after ef1c073 change only the records, this README, the documents in doc/ and, in 6099e20, one comment in `rtl/springbok_denc.sv`; yosys gives both levels' netlists byte for byte the same at 6099e20 as in that build (`make synth-shard synth-top` in a fresh clone), so the figures come from that build. The release bars (`signoff run --release`) were not run on rebuild-4.
 
 Release 1.0 (commit 621642c, doc/release-1.0.rst) stays signed off and released as recorded, with the snapshot fault above. Release 1.1, the functional ECO of the request crossbar on release 1.0's routed top, is deferred and not signed off (runs/eco1-4.rst). Its scripts, patches and configuration stay in the tree (scripts/eco.mk, flow/springbok_denc/eco1*, eco/, signoff/springbok_denc_eco1.toml) and run at commit 9d4985b. Since commit 537a8e1 make neither includes nor runs them and CI does not reach them, because the top that make now builds is not release 1.0's.
 
@@ -43,12 +43,11 @@ Open (signoff/pending is empty; these are limits and weaknesses, not misses of t
 - The crossbar's fairness counts grants per lane, so a lane's younger requests can use its grants while an older one is refused: the 96-cycle miss of the workload is one key refused 13 times (doc/latency.rst). The latency bounds hold. Release 1.1 addresses this and is deferred.
 - Release 1.1's ECO did not close (runs/eco1-4.rst). On release 1.0's routed top its route of the whole top converges, but the extracted wires missed setup by 77 to 103 ps and the slew limit on 44 to 51 pins, where its global-route rounds had read -0.3 to -18.0 ps and no slew miss, and each repair on the extracted wires routes the whole top again (about 1 h 45 min unloaded), well over the issue's budget of about an hour. Routing only the changed nets with every other wire held as a fixed shape stopped at 38 violations in a trial. Under release 1.1's rule a request held out during a wait can still be granted after a later request of its lane, a held-out request can leave a credit unused, and nothing bounds the cycles to a kept request's grant (review rows E2 to E4). The ECO's scripts repeat the scaled estimate and release 1.0's slew sizing (flow/lib/eco_route.tcl).
 - The top's flow does not repeat exactly between builds at the same thread count: clean-1.1 rebuilt release 1.0 with the same scripts, and its clock-tree database, and from there its figures, differed from release 1.0's (runs/eco1-4.rst). The partition repeats exactly.
-- The implementation plan (section Resets) says that every core register leaves reset at the same edge. A reading of the RTL while the interface's reset figures were checked found that the lanes' `key_ready` registers take the reset synchronizer's output two edges earlier. This was not checked further and the sentence was not changed.
 - The SRAM macro has a typical timing view only, so every slack through a macro path is an estimate at SS and FF.
 - The sign-off deck reads 291 of the top's 1,452 windows, drawn by its seed; the other windows were not run.
 - Not tried: the block in a chip floorplan (orientations, origin grid, the chip grid's connection to M9), and routing over the block (doc/integration.rst).
 
-RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only), 5e30eaf (the counter snapshot held while its ack is high, review row S1). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
+RTL freeze: the RTL was frozen at commit 153f680. Changes since: 56fb0d6 (simulation invariants armed at the first reset), ec73ea3, 02e227f and 35c0f63 (the RTL changes above), 9b64515 (simulation invariants armed at five low reset cycles in a row, code under `ifndef SYNTHESIS` only), 5e30eaf (the counter snapshot held while its ack is high, review row S1), 6099e20 (a comment on the reset pipeline only, with the same netlists). Any further RTL change needs a reason from a report, a review or a failing test, given in its commit message.
 
 Every figure in the table comes from rebuild-4 (runs/rebuild-4.rst), by the check or command that its row names. The partition's netlists and sign-off figures are byte for byte release 1.0's (runs/release-1.0.rst), so its rows stand for both. Figures through a macro path rest on the typical-only SRAM views and are estimates.
 
