@@ -154,11 +154,11 @@ Effect of the write                  Delay
 ==================================== ================================================================================
 ``key_ready`` follows enable         ``key_ready`` changes at the fourth ``clk`` edge after the write completes, or at the fifth where the synchronizer resolves a cycle late.
 STATUS.busy shows a clear            STATUS.busy reads 1 from the write's completion and returns to 0 within four ``pclk`` cycles after ``key_ready`` rises at the end of the clear.
-STATUS.count_busy shows count_clear  STATUS.count_busy reads 0 within five ``pclk`` cycles of the write's completion, or within nine where an earlier count_clear's handshake is still open when the write completes (below).
-count_clear clears the counters      The counters are cleared within two ``pclk`` cycles of the write's completion, or within six where an earlier count_clear's handshake is still open when the write completes (below).
+STATUS.count_busy shows count_clear  STATUS.count_busy reads 0 within five ``pclk`` cycles of the write's completion, or within ten where an earlier count_clear's handshake is still open, or its waiting request is raised, when the write completes (below).
+count_clear clears the counters      The counters are cleared within two ``pclk`` cycles of the write's completion, or within seven where an earlier count_clear's handshake is still open, or its waiting request is raised, when the write completes (below).
 ==================================== ================================================================================
 
-A count_clear request is raised at the first ``pclk`` edge after the write's completion, unless an earlier count_clear's handshake is still open. The request then waits and is raised at the sixth edge after the earlier request's, so the write is carried out late but not lost. A write that completes k ``pclk`` cycles after the earlier request was raised (k from 1 to 4) takes 5 - k cycles longer than the figures for a single write. Written back to back after a single count_clear write (k = 1), the counters are cleared 5.2 to 5.4 ``pclk`` cycles after the second write completes, and STATUS.count_busy reads 0 in a read whose setup phase begins eight cycles after it. A write that waited opens its own handshake late, so the next write can wait even when it completes up to nine ``pclk`` cycles after the one before. A count_clear write never waits where it completes ten or more ``pclk`` cycles after the previous count_clear write, or after a read of STATUS.count_busy that returned 0 and followed that write.
+A count_clear request is raised at the first ``pclk`` edge after the write's completion, unless an earlier count_clear's handshake is open at that edge. The request then waits and is raised at the sixth edge after the earlier request's, so the write is carried out late but not lost. A write that completes k ``pclk`` cycles after the earlier request was raised (k from 0 to 4; k is 0 where the write completes at the edge at which a waiting request is raised) takes 5 - k cycles longer than the figures for a single write. Written back to back after a single count_clear write (k = 1), the counters are cleared 5.2 to 5.4 ``pclk`` cycles after the second write completes, and STATUS.count_busy reads 0 in a read whose setup phase begins eight cycles after it. A write that waited opens its own handshake late, so the next write can wait even when it completes up to ten ``pclk`` cycles after the one before. A count_clear write never waits where it completes eleven or more ``pclk`` cycles after the previous count_clear write, or after a read of STATUS.count_busy that returned 0 and followed that write.
 
 Collisions and ordering
 -----------------------
