@@ -12,7 +12,7 @@ Rebuild-4's figures come from one clean build (runs/rebuild-4.rst): a fresh clon
 
 Release 1.0 (commit 621642c, doc/release-1.0.rst) stays signed off and released as recorded, with the snapshot fault above. Release 1.1, the functional ECO of the request crossbar on release 1.0's routed top, is deferred and not signed off (runs/eco1-4.rst). Its scripts, patches and configuration stay in the tree (scripts/eco.mk, flow/springbok_denc/eco1*, eco/, signoff/springbok_denc_eco1.toml) and run at commit 9d4985b. Since commit 537a8e1 make neither includes nor runs them and CI does not reach them, because the top that make now builds is not release 1.0's.
 
-Earlier records: release 1.0 (runs/release-1.0.rst), clean-1.1 and the ECO runs (runs/eco1-1.rst to runs/eco1-4.rst), rebuild-3 and eco-3, rebuild-2 and route-top-5. `make test` passed with an empty HOME on clean clones of d8300d1 (7 of 7, 8 minutes), of 0ac8ef3 (7 of 7, 8 minutes), of 16a0427 (7 of 7, 7 minutes), and of 53eac03 (7 of 7, 9 minutes); later commits change only this README.
+Earlier records: release 1.0 (runs/release-1.0.rst), clean-1.1 and the ECO runs (runs/eco1-1.rst to runs/eco1-4.rst), rebuild-3 and eco-3, rebuild-2 and route-top-5. `make test` passed with an empty HOME on clean clones of d8300d1 (7 of 7, 8 minutes), of 0ac8ef3 (7 of 7, 8 minutes), of 16a0427 (7 of 7, 7 minutes), of 53eac03 (7 of 7, 9 minutes), and of 7d79052 (7 of 7, 7 minutes); later commits change only this README.
 
 Changes since rebuild-1 (RTL changes each with its reason in the commit message, review rows P1, P2, T1, G1 and S1 in doc/design_review.rst):
 - The counter snapshot is loaded only as its ack rises, with zeros during core reset, so it is held while the ack is high (rebuild-4). The top synthesizes to 16,779 cells.
